@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding was worked out as a concrete
+case, and the fix now stands in the specification (:doc:`plan` and :doc:`interface`). The last column names the
+testbench run or flow run that covers the case. A second review of the plan added cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four streams in 52-word slots on a 5-cycle schedule get 51.2 accesses per block each, so at one block every
+       256 cycles the writer loses 4 cycles per block and a lane FIFO overflows after about five blocks.
+     - serious
+     - One ring of 2,560 samples packed continuously, 51.2 words per block, on a 4-cycle schedule of one write and
+       three reads, with a two-word buffer in each reader.
+     - bench ``workload`` (40 blocks at 256 cycles, ``cycles_per_block`` = 256, nothing dropped)
+   * - R2
+     - With stages that never stall, TREADY low for 40 cycles inside a kept window lost 24 samples and a short block
+       still left with TLAST.
+     - serious
+     - One registered ``chain_run`` from the skid FIFO level stops both stages at their root gates and paces the
+       replay readers and the output input side. The writer keeps running and the ring absorbs over 1,000 cycles.
+     - bench ``stall`` (TREADY low 10, 40 and 1,500 cycles, 4-in-5 sink)
+   * - R3
+     - Restarting a 128-word ring address at the next block start (spacing 288) read gap samples in place of the
+       previous block's differences, so all its bins were wrong. Spacing 256 hides it.
+     - serious
+     - Ring addresses run freely from reset. Only butterfly modes and rotation counters restart, each at the start
+       token delayed to its own input.
+     - bench ``spacing`` (288, 300) and ``sweep``
+   * - R4
+     - A control reset or a scale write 400 cycles into a block gave it stage 1's new band with stage 1's old scale
+       and stage 2's defaults, and split three other blocks in flight.
+     - serious
+     - A per-block record snapshots both stages' configuration at acceptance. Each stage samples its block's record
+       with ``in_start`` and carries it with the start token.
+     - bench ``regwrite`` and ``reset_ctrl``
+   * - R5
+     - A parked lane's write pointer survived a core reset (no strobe edge) while the read pointer cleared, so six
+       stale entries were read and the lanes came out 16 samples apart.
+     - serious
+     - Each lane's read side stays in reset until the lane's own reset synchronizer, passed back through a core
+       synchronizer, shows the lane out of reset.
+     - bench ``reset_core`` (core reset with strobes stopped)
+   * - R6
+     - Strobes stopping after sample 99 let the block leave with TLAST and wrong samples. A stop right after sample
+       255 stranded the last pair in the capture flops.
+     - serious
+     - A bad mark in the block's record when sample 255 is late, and the output drops a marked block whole. The
+       sender keeps the strobe running four cycles past a block and starts it four cycles before a marker.
+     - bench ``strobe_stop``
+   * - R7
+     - About 10,280 scan flops at 0.36 um\ :sup:`2` alone take 58% of the planned 6,500 um\ :sup:`2`, leaving an
+       average below the smallest NAND2 for the other cells.
+     - serious
+     - Cell area estimated at 7,500 um\ :sup:`2` or more and the outline redrawn from the first synthesis.
+     - first synthesis counts and the floorplan check in CI
+   * - R8
+     - At about 40 mW the top's drop scales to 1.3% to 1.8% against a 1.2% share, while the block's 0.8% share was
+       four times what a hardened block needs.
+     - serious
+     - 0.5% inside a stage block and 1.5% at the top. The top's M8 and M9 straps are sized from an early drop run.
+     - sign-off ``ir`` at both levels
+   * - R9
+     - A one-cycle framing-error pulse from an even core edge falls between two ``ctrl_clk`` edges and is never
+       counted.
+     - minor
+     - Status bits and event counters live on ``core_clk``. The AXI4-Lite slave reads them over the timed 2:1 path.
+     - bench ``errors``
+   * - R10
+     - The loop budget left out the 5% derate, and hold repair at the SRAM's ``wdata_in`` would put about 100 ps of
+       buffers inside the loop.
+     - minor
+     - The logic budget is 537 ps before derate, and hold delay goes on the flop side of the select.
+     - placed and routed loop paths at SS and FF in each stage
+   * - S1
+     - At a chain spacing of 257 to 271 the twiddle counter after the fourth butterfly restarted while the old block
+       still left the butterfly, so its last outputs took the new block's twiddles.
+     - serious
+     - Every rotation counter restarts on the start token delayed to the rotation's own input.
+     - bench ``sweep`` (every spacing from 257 to 287)
+   * - S2
+     - A core reset during a long stall found both stage clocks stopped. The stages' synchronous reset never acted,
+       and an old block later left with a new block's record.
+     - serious
+     - Every root gate is forced open while the core reset is asserted, and the internal reset is stretched by
+       8 cycles so the registered stage resets see edges.
+     - bench ``reset_core`` (reset during a 1,500-cycle stall and in idle)
+   * - S3
+     - A one-cycle synchronizer slip delays sample 255 by one cycle, and a due cycle without margin marks a good
+       block bad.
+     - serious
+     - Sample 255 is due 8 cycles late at most, and reader A starts 16 cycles after acceptance.
+     - bench ``jitter``
+   * - S4
+     - A marker at sample 200 either spliced two blocks into one good-looking block or started a block only 200
+       cycles after the previous one.
+     - serious
+     - An early marker counts a framing error, marks the current block bad and starts nothing. The current block
+       keeps its 256 ring samples and the aligner waits for the next marker after it.
+     - bench ``errors``

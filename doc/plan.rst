@@ -1,0 +1,450 @@
+Grenadier-SSBI specification
+============================
+
+Grenadier-SSBI removes signal-signal beat interference (SSBI) from the blocks of a 36 GS/s direct-detection DMT
+receiver. The receiver deals overlapping 256-sample blocks round-robin to 48 copies of this block. Each copy takes one
+block every 256 core cycles at most over a three-lane forwarded-clock link, stores it in a replay buffer and passes it
+through two identical cancellation stages. A stage estimates the beat term as the squared envelope of the filtered
+signal and subtracts it from the replayed block. The middle 192 samples of each block leave on a 16-bit AXI4-Stream
+port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz core clock.
+
+The ports, registers and protocols are specified in :doc:`interface`. The review findings and their fixes are in
+:doc:`design_review`.
+
+Function
+--------
+
+Direct detection measures the intensity of the field. With a carrier of amplitude A and a signal s(t) in one
+sideband, the detected samples are
+
+   x = A\ :sup:`2` + 2A Re{s} + \|s\|\ :sup:`2`
+
+and the last term is the SSBI. A stage keeps the signal sideband of x in the frequency domain, which is a Hilbert filter
+and a low-pass in one step, so that the inverse transform gives about A s. Its squared magnitude, scaled by about
+1/A\ :sup:`2`, estimates \|s\|\ :sup:`2`, and the stage subtracts that estimate from x. The second stage repeats the
+estimate on the once-cleaned block and subtracts it from the original x, which removes the error that the beat term
+itself caused in the first estimate.
+
+Block framing
+~~~~~~~~~~~~~
+
+The framing follows "Radio self-trigger with FFT-based RFI suppression", section II. Blocks overlap by a quarter, a
+trapezoid window fades the first and last eighth of each block in and out before the forward transform, and those
+eighths are dropped after the inverse transform. With 256-sample blocks the window ramps over samples 0 to 31 and
+224 to 255, and samples 32 to 223 are kept. Consecutive blocks therefore start 192 samples apart in the ADC stream.
+
+Throughput
+~~~~~~~~~~
+
+One block per 256 core cycles is 0.75 kept samples per cycle, so 48 copies at 1.125 GHz deliver 40.5 GS/s against
+the 36 GS/s that the receiver needs. At 36 GS/s the usual block spacing is 288 cycles.
+
+Arithmetic
+----------
+
+The model in ``model/grenadier_model.py`` and the RTL agree bit for bit. In the rules below, ``>>>`` is an arithmetic
+(floor) shift, sat14 clamps to [-8192, 8191] and sat16 to [-32768, 32767]. Complex words are 14-bit re and im.
+
+.. list-table:: Word widths
+   :header-rows: 1
+
+   * - Point
+     - Width
+     - Scale
+   * - link sample x
+     - 12-bit signed
+     - ADC code
+   * - stage input
+     - 16-bit signed
+     - x, or the previous stage's output
+   * - window output and FFT input
+     - 14-bit signed real
+     - input, saturated
+   * - FFT output
+     - 14-bit complex
+     - X / 256
+   * - IFFT output z
+     - 14-bit complex
+     - filtered input, saturated
+   * - power re\ :sup:`2` + im\ :sup:`2`
+     - 28-bit unsigned
+     -
+   * - estimate
+     - 20-bit unsigned
+     - power x scale / 2\ :sup:`24`
+   * - stage output
+     - 16-bit signed
+     - saturated
+
+Window
+~~~~~~
+
+The coefficient of sample n is c(n) = 2n + 1 for n up to 31, 2(255 - n) + 1 for n from 224, and 64 in between, so
+the ramp runs from 1/64 to 63/64. The windowed sample is sat14((x c(n) + 32) >>> 6).
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The FFT is a 256-point radix-2\ :sup:`4` single-delay-feedback (SDF) pipeline, decimation in frequency, natural
+order in and bit-reversed order out. We describe it on a vector v[p], where p = 0..255 is the stream position, the
+number of cycles since the block's start token passed that point. Butterfly stage s (s = 1..8) has span
+L = 2\ :sup:`8-s` and pairs p with p + L for every p whose bit L is clear:
+
+   v[p] = (a + b) >>> 1, v[p + L] = (a - b) >>> 1
+
+The halving at every stage keeps each component inside 14 bits, so the forward butterflies never saturate and the
+output is X[k] / 256. After stage s the rotation R\ :sub:`s` depends only on the position bits.
+
+.. list-table:: Rotations after each forward butterfly
+   :header-rows: 1
+
+   * - After
+     - Rotation
+     - Condition or exponent
+   * - 1
+     - -j
+     - p[7] and p[6]
+   * - 2
+     - W16\ :sup:`e`
+     - e = (2 p[5] + p[4]) (p[7] + 2 p[6])
+   * - 3
+     - -j
+     - p[5] and p[4]
+   * - 4
+     - W256\ :sup:`m`, general multiplier
+     - m = p[3:0] x bitrev4(p[7:4])
+   * - 5
+     - -j
+     - p[3] and p[2]
+   * - 6
+     - W16\ :sup:`e`
+     - e = (2 p[1] + p[0]) (p[3] + 2 p[2])
+   * - 7
+     - -j
+     - p[1] and p[0]
+
+The table comes from splitting n = 16 n' + n\ :sub:`5` and k = k' + 16 k'': the first four stages form 16-point
+transforms over n', the general twiddle W256\ :sup:`n5 k'` joins the two halves, and the last four stages transform
+over n\ :sub:`5`. Position p then holds bin k = bitrev8(p).
+
+Rotation by -j maps (re, im) to (im, sat14(-re)). A rotation by W = W256\ :sup:`m` = cos t - j sin t, with
+t = 2 pi m / 256, uses C = floor(4096 cos t + 0.5) and S = floor(4096 sin t + 0.5):
+
+   re' = sat14((re C + im S + 2048) >>> 12), im' = sat14((im C - re S + 2048) >>> 12)
+
+W16\ :sup:`e` is W256\ :sup:`16e` with the same rounding. For e = 4 the formula gives exactly the -j rotation.
+
+Bin mask
+~~~~~~~~
+
+Position p carries bin bitrev8(p). The mask keeps the bin when ``BAND_LO`` <= bitrev8(p) <= ``BAND_HI`` and replaces
+it by zero otherwise, so a band of positive-frequency bins forms the Hilbert filter and the low-pass together. A band
+with LO above HI keeps nothing.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The IFFT is the transposed graph: decimation in time, bit-reversed order in, natural order out. Starting from the
+masked vector it applies butterfly 8 (span 1), R\ :sub:`7`\ *, butterfly 7 (span 2), R\ :sub:`6`\ *, and so on down
+to R\ :sub:`1`\ * and butterfly 1 (span 128). R\ :sub:`s`\ * uses the same position rule with the conjugate factor:
++j maps (re, im) to (sat14(-im), re), and
+
+   re' = sat14((re C - im S + 2048) >>> 12), im' = sat14((im C + re S + 2048) >>> 12)
+
+The inverse butterflies do not halve. They compute sat14(a + b) and sat14(a - b), so the output is the filtered
+block at the scale of the windowed input, z[n] = sum Y[k] W256\ :sup:`-nk`. A narrow band cannot overflow, and a
+wide band with a large DC bin saturates in a defined way.
+
+Because the FFT leaves its bins in bit-reversed order and the IFFT takes them in that order, no reorder buffer is
+needed.
+
+Square, scale and subtract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power re\ :sup:`2` + im\ :sup:`2` is multiplied by the block's 16-bit ``SCALE`` and shifted right by 24, so a scale
+of 2\ :sup:`24`/A\ :sup:`2` removes \|s\|\ :sup:`2` for a carrier of amplitude A. The stage output is
+sat16(rep - estimate), where rep is the replayed link sample. A scale of zero passes the block through unchanged.
+
+Two stages
+~~~~~~~~~~
+
+Stage 1 gets x and gives x1 = x - est(x). Stage 2 gets x1 and gives x2 = x - est(x1), with the same replayed x.
+The top parameter ``STAGES`` selects one or two stages. With one stage the output is x1.
+
+Data flow
+---------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+     - Storage
+     - Cycles
+   * - lane receiver (x3)
+     - top
+     - DDR capture on the strobe, 8-entry FIFO into the core clock
+     - flops
+     - 8
+   * - aligner
+     - top
+     - starts a block when all three lanes show the marker, checks framing
+     - flops
+     - included
+   * - replay buffer
+     - top
+     - continuous packing, one write and three reads in 4 cycles
+     - two ``fakeram_256x64``
+     - 16
+   * - window
+     - stage
+     - trapezoid ramp
+     - none
+     - 2
+   * - FFT
+     - stage
+     - radix-2\ :sup:`4` SDF, DIF
+     - ``fakeregfile_128x64``, ``fakeregfile_64x64``, 63 words in flops
+     - 255 + 17
+   * - bin mask
+     - stage
+     - keeps bins LO..HI
+     - none
+     - 2
+   * - IFFT
+     - stage
+     - radix-2\ :sup:`4` SDF, DIT
+     - ``fakeregfile_64x64``, ``fakeregfile_128x64``, 63 words in flops
+     - 255 + 17
+   * - square, scale, subtract
+     - stage
+     - estimate and subtract, saturate
+     - none
+     - 7
+   * - output
+     - top
+     - drop, skid FIFO, AXI4-Stream
+     - flops
+     - 2
+
+SDF butterflies and their memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A butterfly with delay D keeps a ring of D words. During the first D positions of each 2D it writes the input into the
+ring and sends out the ring's output, and during the second D it sends out the sum and writes the difference back. The
+write address runs freely from reset and the read address is always one ahead, so a read and a write never meet on
+one address. The 128- and 64-word rings of each transform are two-port register files with {im, re} in 28 of their 64
+bits. The 63 words of the six shorter rings are flops.
+
+The read, the subtract, the select and the write-back of an SRAM ring form one cycle at SS. The budget is derived
+below. Each butterfly takes its mode from its own position counter, restarted by the block's start token at its
+input, and each rotation has a counter restarted by the token delayed to its own input. The rings are never
+restarted, so a block needs no flush and any spacing of 256 cycles or more works. The general twiddle multiplier is a
+14 x 14 complex multiplier in three pipeline stages with a 226-entry ROM.
+
+Configuration per block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the aligner accepts a block it writes a record with a snapshot of both stages' band and scale registers and a
+clear bad mark. There are 16 records, indexed by the accepted-block number. The top drives each stage's configuration
+pins from the record of the block that it starts there, and the stage samples them with ``in_start`` and carries them
+with the start token in hops shorter than 256 cycles to its mask and its subtractor. A register write or a control
+reset therefore never splits a block.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer is one ring of 2,560 samples, exactly ten blocks, in 512 words of five 12-bit samples. Samples of
+accepted blocks are packed without regard to block boundaries, so block k starts at sample 256 k mod 2,560 and may
+start inside a word. A free-running 4-cycle schedule gives the writer and the three readers one access each:
+
+- reader A plays each block to stage 1's input, 16 cycles after acceptance at the earliest;
+- reader B plays it to stage 1's subtractor, 551 chain cycles after reader A;
+- reader C plays it to stage 2's subtractor through two channel flops, 1,108 chain cycles after reader A.
+
+Each stream needs 51.2 words per block and gets 64 slots, so each reader keeps a two-word buffer and the writer keeps
+up at one sample per cycle. At full rate a block stays in the ring for about 1,390 cycles, so about 5.4 blocks are
+held. A block is accepted only while no more than ten would then be held, which leaves more than 1,000 cycles of
+back-pressure slack before an incoming block is dropped whole.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The link cannot be stalled, so back-pressure stops the chain behind the replay writer as a whole. One enable,
+``chain_run``, is registered in the always-on group from the level of the output skid FIFO. It closes the root gates
+of both stage blocks and disables the three readers and the output unit's input side, so the chain freezes between
+two cycles and no sample is lost. The replay writer and the lane read sides keep running.
+
+Errors
+~~~~~~
+
+A block is marked bad when its sample 255 has not been taken 263 cycles after acceptance (8 cycles of margin for
+synchronizer slip) or when a marker arrives inside it. The output unit drops a marked block whole. The rules and the
+counters are in :doc:`interface`.
+
+Latency
+-------
+
+.. list-table:: Latency from the marker at the pins to the first kept sample
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - lane capture, FIFO and synchronizers
+     - 8
+   * - replay (acceptance to stage 1)
+     - 16
+   * - stage 1
+     - 557
+   * - channel flops
+     - 2
+   * - stage 2
+     - 557
+   * - dropped samples 0 to 31
+     - 32
+   * - output unit
+     - 2
+   * - total
+     - 1,174
+
+The specification's bound is 1,300 cycles, so 126 cycles remain. Each register stage added inside a stage block costs
+two cycles of that margin.
+
+Inside a stage the 557 cycles are the input register (1), window (2), FFT (272), mask (2), IFFT (272),
+square-scale-subtract (7) and output register (1). The replayed sample n is due at the stage's pins 551 cycles after
+the block's ``in_start``.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Drives
+   * - ``core_clk``
+     - 1.125 GHz
+     - everything but the lane write sides and the configuration registers
+   * - ``ctrl_clk``
+     - 562.5 MHz
+     - AXI4-Lite slave and configuration registers, 2:1 and in phase with ``core_clk``
+   * - ``lane0_strobe`` .. ``lane2_strobe``
+     - 562.5 MHz
+     - lane capture flops and FIFO write sides, of unknown phase
+   * - ``scan_clk``
+     - 100 MHz
+     - every flop in scan shift, on all five clock pins
+
+The core clock has four root gates: the front (lane read sides, aligner, replay, records), stage 1, stage 2 and the
+back (output unit). The always-on group holds the gate controls, ``chain_run``, the lane write-pointer synchronizers,
+the reset synchronizers and the status and counters. A gate is open while its unit has work, and the stage gates also
+follow ``chain_run``. In idle (no blocks, strobes stopped) all four gates are closed, and only the always-on group,
+the clock trunk, the control domain and leakage remain. Every gate is forced open while the core reset is asserted.
+
+The control clock and the core clock come from one source, so control-to-core paths are ordinary timed paths. The
+strobes are asynchronous, and each lane crosses into the core clock through its FIFO with Gray pointers and two-flop
+synchronizers.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Plan
+   * - core insertion
+     - 350 ps
+     - top trunk and root gate 80 ps, block tree 200 ps, top leaf trees padded to the block's latency
+   * - core skew
+     - 80 ps
+     - across every core register of both levels
+   * - strobe insertion
+     - 150 ps
+     - one buffer level to a cluster of ten capture flops beside the lane's pins
+   * - strobe-to-data spread
+     - 25 ps
+     - capture flops placed as a cluster, data pins within the strobe's group
+
+SRAM feedback loop
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: One cycle at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 889
+   * - setup uncertainty
+     - -30
+   * - SRAM access, 218 ps with the 10% derate of a typical-only view
+     - -240
+   * - SRAM write setup, 50 ps derated
+     - -55
+   * - left for subtract, select and wires, derated
+     - 564
+   * - the same before the 5% derate
+     - 537
+
+The subtractor is a parallel-prefix adder, and hold delay for the SRAM's write data goes on the flop side of the
+select so that it stays out of the loop.
+
+Floorplan
+---------
+
+Data flows from west to east. The die is a 2:1 rectangle, sized at the first synthesis so that the standard cells of
+all levels and the ten macros fill 54% of the core.
+
+- The west strip holds the lane receivers against their pins, the aligner and the replay controller, and both replay
+  SRAMs stacked and mirrored so that their pins face east.
+- The middle holds stage 1 and then stage 2, with channels of at least 8 um to the north and the south. The replay
+  stream to stage 2 runs through the south channel with two pipeline flops.
+- The north channel holds the control logic under the AXI4-Lite pins and the core clock root with its gate cluster
+  at the die centre.
+- The east strip holds the output unit and the stream pins.
+
+Inside ``grenadier_stage`` the FFT's two SRAMs stand at the west edge with their pins facing east, the IFFT's two at
+the east edge with their pins facing west, and each butterfly sits against its SRAM's pin edge. The mask is in the
+middle, and the square-scale-subtract unit is at the east edge beside the output pins. Signals inside the block use
+M1 to M6, and its power pins are M6 straps. The top reaches them with M7 straps over the blocks and M8 and M9 across
+the die, and no signal uses M8 or M9.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 2
+     - 1,404
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 4
+     - 1,124
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 4
+     - 937
+
+The outline and the cell counts come from the first synthesis and are recorded in ``runs/``.
+
+Power and drop
+--------------
+
+The static drop limit of 2% per rail is shared: 0.5% inside a stage block and 1.5% at the top. The SRAMs are counted
+at 1.5 mW per two-port and 2 mW per single-port macro. The top's M8 and M9 straps are sized from an early drop run at
+the estimated full-load power of about 40 mW.
+
+Test
+----
+
+Full scan uses 16 chains balanced within 5%. Each stage block has 16 chains on its own scan ports, and the top
+stitches its own flops into 16 segments and chains segment N, stage 1 chain N and stage 2 chain N to ``scan_out[N]``.
+A chain that changes clock tree passes a lockup latch. The reset synchronizers are the only flops outside the chains.

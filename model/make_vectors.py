@@ -1,0 +1,278 @@
+"""Writes the bench vectors in tests/cases from the reference model."""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+import grenadier_model as model
+
+SEED = 20250
+BLOCKS = 64
+HOP = 192
+GUARD_BINS = 2
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+
+# Signal families: band in cycles per sample, carrier level P in LSB, rms of |s| relative to the carrier
+FAMILIES = {
+    "A": {"band": (0.04, 0.22), "carrier": 600.0, "ratio": 0.30},
+    "B": {"band": (0.08, 0.38), "carrier": 850.0, "ratio": 0.26},
+}
+
+EDGE_BLOCKS = {
+    "zero": "every sample 0",
+    "plus": "every sample +2047",
+    "minus": "every sample -2048",
+    "alternating": "+2047 and -2048 alternately",
+    "impulse": "+2047 at sample 128, 0 elsewhere",
+    "noise": "uniform random samples over the full 12-bit range",
+    "tone": "cosine of amplitude 2047 at bin 30",
+    "step": "-2048 up to sample 127, +2047 from sample 128",
+}
+
+
+def family_stream(random, family, length):
+    """Intensity of carrier plus a one-sided multi-tone field, with its linear part for reference."""
+    low, high = family["band"]
+    spacing = 1.0 / 320.0
+    frequencies = np.arange(low, high + 1e-9, spacing)
+    levels = np.array([-3.0, -1.0, 1.0, 3.0])
+    symbols = random.choice(levels, frequencies.size) + 1j * random.choice(levels, frequencies.size)
+    symbols *= family["ratio"] / math.sqrt(np.sum(np.abs(symbols) ** 2))
+
+    time = np.arange(length) + random.randint(0, 1 << 16)
+    field = np.sum(symbols[:, None] * np.exp(2j * np.pi * np.outer(frequencies, time)), axis=0)
+
+    carrier = family["carrier"]
+    intensity = carrier * np.abs(1.0 + field) ** 2
+    offset = math.floor(np.mean(intensity) + 0.5)
+    samples = np.clip(np.floor(intensity + 0.5).astype(np.int64) - offset, -2048, 2047)
+    linear = carrier * (1.0 + 2.0 * field.real) - offset
+    return samples, linear
+
+
+def edge_block(random, kind):
+    n = np.arange(model.N)
+    if kind == "zero":
+        return np.zeros(model.N, dtype=np.int64)
+    if kind == "plus":
+        return np.full(model.N, 2047, dtype=np.int64)
+    if kind == "minus":
+        return np.full(model.N, -2048, dtype=np.int64)
+    if kind == "alternating":
+        return np.where(n % 2 == 0, 2047, -2048).astype(np.int64)
+    if kind == "impulse":
+        return np.where(n == 128, 2047, 0).astype(np.int64)
+    if kind == "noise":
+        return random.randint(-2048, 2048, model.N).astype(np.int64)
+    if kind == "tone":
+        return np.floor(2047.0 * np.cos(2.0 * np.pi * 30.0 * n / model.N) + 0.5).astype(np.int64)
+    if kind == "step":
+        return np.where(n < 128, -2048, 2047).astype(np.int64)
+    raise ValueError(kind)
+
+
+def make_blocks():
+    """Every eighth block (7, 15, ..) is an edge block, the others alternate between families A and B."""
+    # RandomState keeps its stream across NumPy versions, so the committed files regenerate anywhere
+    random = np.random.RandomState(SEED)
+    per_family = (BLOCKS - len(EDGE_BLOCKS)) // len(FAMILIES)
+    length = (per_family - 1) * HOP + model.N
+    streams = {name: family_stream(random, family, length) for name, family in FAMILIES.items()}
+
+    blocks = []
+    labels = []
+    references = []
+    taken = {name: 0 for name in FAMILIES}
+    for index in range(BLOCKS):
+        if index % 8 == 7:
+            kind = list(EDGE_BLOCKS)[index // 8]
+            blocks.append(edge_block(random, kind))
+            labels.append(kind)
+            references.append(None)
+            continue
+        name = "A" if (index - index // 8) % 2 == 0 else "B"
+        start = taken[name] * HOP
+        taken[name] += 1
+        samples, linear = streams[name]
+        blocks.append(samples[start:start + model.N])
+        labels.append(name)
+        references.append(linear[start:start + model.N])
+    return blocks, labels, references
+
+
+def realistic_config(family):
+    """Band over the field's bins with a small guard, scale = 2^24 / P.
+
+    The band keeps P s of the intensity P |1 + s|^2 (the FFT scaling and the unscaled IFFT cancel), so
+    |y|^2 = P^2 |s|^2, and the beat term P |s|^2 equals |y|^2 / P = |y|^2 * scale / 2^24.
+    """
+    low, high = family["band"]
+    lo = math.floor(low * model.N) - GUARD_BINS
+    hi = math.ceil(high * model.N) + GUARD_BINS
+    band = (hi << 8) | lo
+    scale = round((1 << 24) / family["carrier"])
+    return (band, scale, band, scale)
+
+
+def make_configs():
+    # Stage 1 keeps a narrow low band with DC at full scale, so its estimate of a full-scale block reaches
+    # about 16,000 and stage 2 gets inputs beyond 14 bits. Stage 2 keeps every bin because a one-sided band
+    # halves the signal and never lets the IFFT saturate.
+    narrow = ((12 << 8) | 0, 0xFFFF, 0x0000FF00, 0xC000)
+    return [
+        (0x0000FF00, 0, 0x0000FF00, 0),
+        realistic_config(FAMILIES["A"]),
+        realistic_config(FAMILIES["B"]),
+        narrow,
+    ]
+
+
+def readme_text(configs, labels):
+    rule = "===  ========  ========  ========  ========"
+    config_rows = "\n".join(
+        f"{index:<3}  {c[0]:08x}  {c[1]:08x}  {c[2]:08x}  {c[3]:08x}" for index, c in enumerate(configs))
+    edge_rule = "=====  " + "=" * 50
+    edge_rows = "\n".join(
+        f"{index:<5}  {EDGE_BLOCKS[label]}" for index, label in enumerate(labels) if label in EDGE_BLOCKS)
+    family_rows = "\n".join(
+        f"   * - {name}\n     - {family['band'][0]:.2f} to {family['band'][1]:.2f}\n"
+        f"     - {family['carrier']:.0f}\n     - {family['ratio']:.2f}" for name, family in FAMILIES.items())
+    return f"""Test vectors
+============
+
+The files in this folder are generated by the reference model and must not be edited by hand. From the
+repository root, ``python3 model/make_vectors.py`` writes them and ``python3 model/check_vectors.py``
+fails if they differ from what the model produces.
+
+Files
+-----
+
+Every file is read with ``$readmemh`` and holds one value per line, in two's complement where signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Contents
+   * - ``blocks.hex``
+     - {BLOCKS} x 256
+     - 12-bit input samples (3 digits), block after block
+   * - ``configs.hex``
+     - {len(configs)} x 8
+     - S1_BAND, S1_SCALE, S2_BAND and S2_SCALE as register values (8 digits), then four lines of zero
+   * - ``expected_c0.hex`` to ``expected_c{len(configs) - 1}.hex``
+     - {BLOCKS} x 192
+     - output samples 32 to 223 of each block (4 digits) under configuration J, with STAGES = 2
+
+Configurations
+--------------
+
+Configuration J starts at line 8J of ``configs.hex``.
+
+{rule}
+J    S1_BAND   S1_SCALE  S2_BAND   S2_SCALE
+{rule}
+{config_rows}
+{rule}
+
+Configuration 0 is the reset state, in which the output equals the input. Configurations 1 and 2 cancel
+the beat term of blocks of family A and B. Their band covers the field's bins with a guard of
+{GUARD_BINS} bins, and their scale is 2^24 divided by the carrier level. Configuration 3 keeps a narrow
+low band at full scale in stage 1, so stage 2 gets inputs beyond 14 bits. Stage 2 keeps every bin, which
+saturates its window, its IFFT butterflies and the output.
+
+Blocks
+------
+
+Most blocks are direct-detection blocks, the intensity of a carrier plus a one-sided multi-tone field,
+offset to zero mean and cut from a continuous stream with a hop of {HOP} samples. They alternate between
+two families, starting with family A at block 0, and each family has its own stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Field band (cycles per sample)
+     - Carrier level (LSB)
+     - Field rms over carrier amplitude
+{family_rows}
+
+Every eighth block is an edge case:
+
+{edge_rule}
+Block  Contents
+{edge_rule}
+{edge_rows}
+{edge_rule}
+"""
+
+
+def write_lines(path, words):
+    path.write_text("\n".join(words) + "\n")
+
+
+def beat_reduction(blocks, labels, references, family, config, stages):
+    before = 0.0
+    after = 0.0
+    for x, label, linear in zip(blocks, labels, references):
+        if label != family:
+            continue
+        kept_linear = linear[model.KEPT]
+        before += np.sum((x[model.KEPT] - kept_linear) ** 2)
+        after += np.sum((model.block(x, config, stages) - kept_linear) ** 2)
+    return 10.0 * math.log10(before / after)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the bench vectors.")
+    parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args(argv)
+
+    blocks, labels, references = make_blocks()
+    configs = make_configs()
+
+    # Expected outputs, with saturation counts per configuration
+    expected = []
+    counts = []
+    for config in configs:
+        model.saturations.clear()
+        expected.append([model.block(x, config) for x in blocks])
+        counts.append(dict(model.saturations))
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    write_lines(args.out / "blocks.hex", [model.hex_word(v, 12) for x in blocks for v in x])
+    write_lines(args.out / "configs.hex",
+                [model.hex_word(v, 32) for config in configs for v in list(config) + [0, 0, 0, 0]])
+    for index, outputs in enumerate(expected):
+        write_lines(args.out / f"expected_c{index}.hex", [model.hex_word(v, 16) for out in outputs for v in out])
+    (args.out / "README.rst").write_text(readme_text(configs, labels))
+
+    identity = all(np.array_equal(out, x[model.KEPT]) for out, x in zip(expected[0], blocks))
+    missing = {"window", "ifft_butterfly", "output"} - set(counts[3])
+
+    if not args.quiet:
+        for path in sorted(args.out.iterdir()):
+            print(f"{path.name:16} {path.stat().st_size:7d} bytes")
+        for index, count in enumerate(counts):
+            text = ", ".join(f"{place} {number}" for place, number in sorted(count.items())) or "none"
+            print(f"configuration {index} saturations: {text}")
+        print(f"configuration 0 output equals input: {'yes' if identity else 'NO'}")
+        for index, family in ((1, "A"), (2, "B")):
+            one_stage = beat_reduction(blocks, labels, references, family, configs[index], 1)
+            two_stages = beat_reduction(blocks, labels, references, family, configs[index], 2)
+            print(f"configuration {index}, family {family} blocks: beat term {two_stages:.1f} dB lower "
+                  f"after two stages ({one_stage:.1f} dB after stage 1)")
+
+    if not identity:
+        sys.exit("error: configuration 0 does not pass the input through")
+    if missing:
+        sys.exit(f"error: configuration 3 no longer saturates: {', '.join(sorted(missing))}")
+
+
+if __name__ == "__main__":
+    main()
