@@ -1,0 +1,27 @@
+// Behavioural model of fakeram_256x64 with the macro's pins
+`default_nettype none
+
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] memory [0:255];
+
+    // A write replaces the word, and the read port returns the old word in
+    // that cycle. With ce_in low the read data holds.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                memory[addr_in] <= wd_in;
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule
+
+`default_nettype wire
