@@ -1,9 +1,6 @@
 `default_nettype none
 
-// One level of 3:2 carry-save compression over ROWS rows of WIDTH bits.
-// Rows are packed into one bus, row r in bits r*WIDTH +: WIDTH. Each group of
-// three rows becomes a sum row and a carry row, and the rows left over pass
-// through. Sums are taken modulo 2^WIDTH.
+// One level of 3:2 carry-save compression, rows packed as r*WIDTH +: WIDTH, sums modulo 2^WIDTH
 module carry_save_level #(
     parameter ROWS = 3,
     parameter WIDTH = 8
