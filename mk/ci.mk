@@ -1,0 +1,15 @@
+# Continuous integration: sign-off gates, model vectors and the stage through global placement
+
+SIGNOFF ?= signoff
+CI_STAGE_PLACED ?= build/grenadier_stage/dplace/dplace.odb
+CI_TOP_SYNTH ?= build/grenadier/synth/1_2_yosys.v
+
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/grenadier.toml --only lock,design,bench
+	python3 model/check_vectors.py
+	$(MAKE) stage-place
+	$(SIGNOFF) run signoff/grenadier_stage.toml --early $(CI_STAGE_PLACED)
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/grenadier.toml --early $(CI_TOP_SYNTH)
+	$(MAKE) check-floorplan
