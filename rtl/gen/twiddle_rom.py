@@ -7,8 +7,11 @@ Run from the repository root: python3 rtl/gen/twiddle_rom.py > rtl/twiddle_rom.v
 import math
 import sys
 
-LAST_INDEX = 225
 SCALE = 4096
+
+# Every index that a rotation asks for: p[3:0] x bitrev4(p[7:4]) for the general twiddle, and
+# 16 e for the W16 rotations, whose exponents are products of the same kind.
+REACHED = sorted({low * high for low in range(16) for high in range(16)})
 
 
 def coefficient(value):
@@ -42,13 +45,13 @@ def main():
         "    always @(*) begin",
         "        case (index)",
     ]
-    for m in range(LAST_INDEX + 1):
+    for m in REACHED[1:]:
         angle = 2.0 * math.pi * m / 256.0
         cos_value = coefficient(math.cos(angle))
         sin_value = coefficient(math.sin(angle))
         lines.append(f"            8'd{m}: word = {{{literal(cos_value)}, {literal(sin_value)}}};")
     lines += [
-        "            default: word = {14'sd4096, 14'sd0};",
+        "            default: word = {14'sd4096, 14'sd0};  // index 0",
         "        endcase",
         "    end",
         "",
