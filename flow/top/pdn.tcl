@@ -1,0 +1,41 @@
+# Top power grid: rails on M1 and M2, straps on M5 to M7, M8 and M9 across the die
+
+source $::env(FLOW_DIR)/load.tcl
+open_previous_step
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M7 straps run over the stage blocks and meet their M6 pins. pdngen's
+# default via arrays between M6 and M7 and between M8 and M9 break the cut
+# spacing rules of the kit, hence the cut pitches.
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# replay macros: their M4 rails meet the M5 straps
+define_pdn_grid -name replay -voltage_domains CORE -macro \
+  -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid replay -layers {M4 M5}
+
+# stage blocks: their M6 pins meet the M7 straps
+define_pdn_grid -name stages -voltage_domains CORE -macro \
+  -cells grenadier_stage -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+save_step
