@@ -9,6 +9,8 @@ import numpy as np
 
 import grenadier_model as model
 
+# Stage count of the top level, as its STAGES parameter sets it
+STAGES = 1
 SEED = 20250
 BLOCKS = 64
 HOP = 192
@@ -166,7 +168,7 @@ Every file is read with ``$readmemh`` and holds one value per line, in two's com
      - S1_BAND, S1_SCALE, S2_BAND and S2_SCALE as register values (8 digits), then four lines of zero
    * - ``expected_c0.hex`` to ``expected_c{len(configs) - 1}.hex``
      - {BLOCKS} x 192
-     - output samples 32 to 223 of each block (4 digits) under configuration J, with STAGES = 2
+     - output samples 32 to 223 of each block (4 digits) under configuration J, with STAGES = {STAGES}
 
 Configurations
 --------------
@@ -241,7 +243,7 @@ def main(argv=None):
     counts = []
     for config in configs:
         model.saturations.clear()
-        expected.append([model.block(x, config) for x in blocks])
+        expected.append([model.block(x, config, STAGES) for x in blocks])
         counts.append(dict(model.saturations))
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -253,7 +255,8 @@ def main(argv=None):
     (args.out / "README.rst").write_text(readme_text(configs, labels))
 
     identity = all(np.array_equal(out, x[model.KEPT]) for out, x in zip(expected[0], blocks))
-    missing = {"window", "ifft_butterfly", "output"} - set(counts[3])
+    # With one stage the link's 12-bit samples saturate nothing, so only two stages are held to it
+    missing = {"window", "ifft_butterfly", "output"} - set(counts[3]) if STAGES == 2 else set()
 
     if not args.quiet:
         for path in sorted(args.out.iterdir()):

@@ -1,7 +1,9 @@
 `default_nettype none
 
 // Link front end: three lane receivers, the aligner and the replay buffer.
-module front_end (
+module front_end #(
+    parameter STAGES = 2
+) (
     input  wire        core_clk_on,
     input  wire        core_clk_front,
     input  wire        core_reset,
@@ -137,7 +139,9 @@ module front_end (
     // replay
     wire replay_busy;
 
-    replay_buffer u_replay (
+    replay_buffer #(
+        .STAGES(STAGES)
+    ) u_replay (
         .clk(core_clk_front),
         .reset(core_reset),
         .chain_run(chain_run),

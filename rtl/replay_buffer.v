@@ -4,9 +4,11 @@
 // writer and three readers on a fixed four-cycle schedule (slot 0 writer,
 // slots 1 to 3 readers A, B and C). Reader A plays each accepted block to
 // stage 1's input, and readers B and C play it again exactly 551 and 1,108
-// chain cycles after A started it. A block leaves the ring when reader C has
-// played its last sample.
-module replay_buffer (
+// chain cycles after A started it. A block leaves the ring when the last
+// reader (C with two stages, B with one) has played its last sample.
+module replay_buffer #(
+    parameter STAGES = 2
+) (
     input  wire        clk,
     input  wire        reset,
     input  wire        chain_run,
@@ -85,7 +87,9 @@ module replay_buffer (
     wire [8:0]  address_b;
     wire [8:0]  address_c;
     wire        active_a;
+    wire        done_b;
     wire        done_c;
+    wire        done_last;
 
     replay_reader u_reader_a (
         .clk(clk),
@@ -120,26 +124,39 @@ module replay_buffer (
         .out_start(),
         .out_data(s1_rep_data),
         .active(),
-        .done()
+        .done(done_b)
     );
 
-    replay_reader u_reader_c (
-        .clk(clk),
-        .reset(reset),
-        .run(chain_run),
-        .slot(slot == 2'd3),
-        .commit_word(commit_word),
-        .commit_slot(commit_slot),
-        .read_data(read_data),
-        .start(start_c),
-        .request(request_c),
-        .request_address(address_c),
-        .out_valid(),
-        .out_start(),
-        .out_data(s2_rep_data),
-        .active(),
-        .done(done_c)
-    );
+    // reader C only with a second stage; its slot stays idle otherwise
+    generate
+        if (STAGES == 2) begin : g_reader_c
+            replay_reader u_reader_c (
+                .clk(clk),
+                .reset(reset),
+                .run(chain_run),
+                .slot(slot == 2'd3),
+                .commit_word(commit_word),
+                .commit_slot(commit_slot),
+                .read_data(read_data),
+                .start(start_c),
+                .request(request_c),
+                .request_address(address_c),
+                .out_valid(),
+                .out_start(),
+                .out_data(s2_rep_data),
+                .active(),
+                .done(done_c)
+            );
+
+            assign done_last = done_c;
+        end else begin : g_one_stage
+            assign request_c = 1'b0;
+            assign address_c = 9'd0;
+            assign s2_rep_data = 12'd0;
+            assign done_c = 1'b0;
+            assign done_last = done_b;
+        end
+    endgenerate
 
     // memory access of this cycle
     reg        access;
@@ -209,7 +226,7 @@ module replay_buffer (
         end else begin
             accepted_count <= accepted_count + {3'd0, accept};
             started_count <= started_count + {3'd0, start_a};
-            finished_count <= finished_count + {3'd0, done_c};
+            finished_count <= finished_count + {3'd0, done_last};
         end
     end
 
@@ -283,25 +300,42 @@ module replay_buffer (
         .head_time(time_b)
     );
 
-    replay_start_queue u_queue_c (
-        .clk(clk),
-        .reset(reset),
-        .push(start_b),
-        .push_time(chain_time + STAGE_OFFSET - 11'd1),
-        .pop(due_c),
-        .head_valid(queued_c),
-        .head_time(time_c)
-    );
-
     always @(posedge clk) begin
         if (reset) begin
             armed_b <= 1'b0;
-            armed_c <= 1'b0;
         end else begin
             armed_b <= due_b | (armed_b & ~chain_run);
-            armed_c <= due_c | (armed_c & ~chain_run);
         end
     end
+
+    generate
+        if (STAGES == 2) begin : g_queue_c
+            replay_start_queue u_queue_c (
+                .clk(clk),
+                .reset(reset),
+                .push(start_b),
+                .push_time(chain_time + STAGE_OFFSET - 11'd1),
+                .pop(due_c),
+                .head_valid(queued_c),
+                .head_time(time_c)
+            );
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    armed_c <= 1'b0;
+                end else begin
+                    armed_c <= due_c | (armed_c & ~chain_run);
+                end
+            end
+        end else begin : g_no_queue_c
+            assign queued_c = 1'b0;
+            assign time_c = 11'd0;
+
+            always @(*) begin
+                armed_c = 1'b0;
+            end
+        end
+    endgenerate
 
     assign start_b = chain_run & armed_b;
     assign start_c = chain_run & armed_c;
