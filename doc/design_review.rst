@@ -97,7 +97,7 @@ testbench run or flow run that covers the case. A second review of the plan adde
      - A one-cycle synchronizer slip delays sample 255 by one cycle, and a due cycle without margin marks a good
        block bad.
      - serious
-     - Sample 255 is due 8 cycles late at most, and reader A starts 16 cycles after acceptance.
+     - Sample 255 is due 8 cycles late at most, and reader A starts 22 cycles after acceptance, late enough for a sample 8 cycles late to reach it.
      - bench ``jitter``
    * - S4
      - A marker at sample 200 either spliced two blocks into one good-looking block or started a block only 200

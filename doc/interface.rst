@@ -200,7 +200,7 @@ wait in the ring, and once ten are held further blocks are dropped whole and cou
    * - Figure
      - Value
    * - marker at the pins to the first transfer of the block
-     - about 1,174 core cycles (bound 1,300)
+     - 621 core cycles (bound 1,300)
    * - spacing between blocks at full rate
      - 256 core cycles
    * - transfers of a block

@@ -4,7 +4,7 @@ Grenadier-SSBI specification
 Grenadier-SSBI removes signal-signal beat interference (SSBI) from the blocks of a 36 GS/s direct-detection DMT
 receiver. The receiver deals overlapping 256-sample blocks round-robin to 48 copies of this block. Each copy takes one
 block every 256 core cycles at most over a three-lane forwarded-clock link, stores it in a replay buffer and passes it
-through two identical cancellation stages. A stage estimates the beat term as the squared envelope of the filtered
+through a cancellation stage. A stage estimates the beat term as the squared envelope of the filtered
 signal and subtracts it from the replayed block. The middle 192 samples of each block leave on a 16-bit AXI4-Stream
 port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz core clock.
 
@@ -21,8 +21,8 @@ sideband, the detected samples are
 
 and the last term is the SSBI. A stage keeps the signal sideband of x in the frequency domain, which is a Hilbert filter
 and a low-pass in one step, so that the inverse transform gives about A s. Its squared magnitude, scaled by about
-1/A\ :sup:`2`, estimates \|s\|\ :sup:`2`, and the stage subtracts that estimate from x. The second stage repeats the
-estimate on the once-cleaned block and subtracts it from the original x, which removes the error that the beat term
+1/A\ :sup:`2`, estimates \|s\|\ :sup:`2`, and the stage subtracts that estimate from x. A second stage can repeat the
+estimate on the once-cleaned block and subtract it from the original x, which removes the error that the beat term
 itself caused in the first estimate.
 
 Block framing
@@ -165,11 +165,20 @@ The power re\ :sup:`2` + im\ :sup:`2` is multiplied by the block's 16-bit ``SCAL
 of 2\ :sup:`24`/A\ :sup:`2` removes \|s\|\ :sup:`2` for a carrier of amplitude A. The stage output is
 sat16(rep - estimate), where rep is the replayed link sample. A scale of zero passes the block through unchanged.
 
-Two stages
-~~~~~~~~~~
+Stage count
+~~~~~~~~~~~
 
-Stage 1 gets x and gives x1 = x - est(x). Stage 2 gets x1 and gives x2 = x - est(x1), with the same replayed x.
-The top parameter ``STAGES`` selects one or two stages. With one stage the output is x1.
+Stage 1 gets x and gives x1 = x - est(x). A stage 2 would get x1 and give x2 = x - est(x1), with the same replayed x.
+The top parameter ``STAGES`` selects one or two stages, and this block is built with one. The stage block came out
+of its first synthesis at about 48,000 cells and the top's own logic at about 12,000, so one stage gives about
+60,000 cells against the planned 52,000, and two would give about 110,000. With one stage the output is x1.
+
+On the model's test signals one stage lowers the beat term by 12.8 dB and two stages by 20.0 dB (family A blocks
+of ``tests/cases``, configuration 1, as ``model/make_vectors.py`` prints it).
+
+With the link's 12-bit samples at its input, stage 1 never saturates: the windowed input fits 14 bits, the
+inverse transform returns about the input's own scale, and the estimate stays below 2\ :sup:`15`. The saturation
+logic serves a stage that takes 16-bit input, which is what a second stage would see.
 
 Data flow
 ---------
@@ -196,12 +205,12 @@ Data flow
      - top
      - continuous packing, one write and three reads in 4 cycles
      - two ``fakeram_256x64``
-     - 16
+     - 22
    * - window
      - stage
      - trapezoid ramp
      - none
-     - 2
+     - 3
    * - FFT
      - stage
      - radix-2\ :sup:`4` SDF, DIF
@@ -211,7 +220,7 @@ Data flow
      - stage
      - keeps bins LO..HI
      - none
-     - 2
+     - 1
    * - IFFT
      - stage
      - radix-2\ :sup:`4` SDF, DIT
@@ -259,9 +268,10 @@ The replay buffer is one ring of 2,560 samples, exactly ten blocks, in 512 words
 accepted blocks are packed without regard to block boundaries, so block k starts at sample 256 k mod 2,560 and may
 start inside a word. A free-running 4-cycle schedule gives the writer and the three readers one access each:
 
-- reader A plays each block to stage 1's input, 16 cycles after acceptance at the earliest;
+- reader A plays each block to stage 1's input, 22 cycles after acceptance at the earliest;
 - reader B plays it to stage 1's subtractor, 551 chain cycles after reader A;
-- reader C plays it to stage 2's subtractor through two channel flops, 1,108 chain cycles after reader A.
+- with two stages, reader C plays it to stage 2's subtractor through two channel flops, 1,108 chain cycles after
+  reader A. With one stage reader C is not built and its slot stays idle.
 
 Each stream needs 51.2 words per block and gets 64 slots, so each reader keeps a two-word buffer and the writer keeps
 up at one sample per cycle. At full rate a block stays in the ring for about 1,390 cycles, so about 5.4 blocks are
@@ -273,7 +283,7 @@ Back-pressure
 
 The link cannot be stalled, so back-pressure stops the chain behind the replay writer as a whole. One enable,
 ``chain_run``, is registered in the always-on group from the level of the output skid FIFO. It closes the root gates
-of both stage blocks and disables the three readers and the output unit's input side, so the chain freezes between
+of the stage blocks and disables the replay readers and the output unit's input side, so the chain freezes between
 two cycles and no sample is lost. The replay writer and the lane read sides keep running.
 
 Errors
@@ -294,25 +304,26 @@ Latency
    * - lane capture, FIFO and synchronizers
      - 8
    * - replay (acceptance to stage 1)
-     - 16
+     - 22
    * - stage 1
-     - 557
-   * - channel flops
-     - 2
-   * - stage 2
      - 557
    * - dropped samples 0 to 31
      - 32
    * - output unit
      - 2
    * - total
-     - 1,174
+     - 621
 
-The specification's bound is 1,300 cycles, so 126 cycles remain. Each register stage added inside a stage block costs
-two cycles of that margin.
+The bench's workload run measures the same 621 cycles. The specification's bound is 1,300 cycles. A second stage
+would add 557 cycles and two channel flops, 1,180 in all, which still fits.
 
-Inside a stage the 557 cycles are the input register (1), window (2), FFT (272), mask (2), IFFT (272),
-square-scale-subtract (7) and output register (1). The replayed sample n is due at the stage's pins 551 cycles after
+Reader A starts 22 cycles after acceptance rather than 16. A sample that is 8 cycles late (the due margin) still
+reaches the ring and then reader A's buffer within 12 more cycles: four more samples fill its word, and the word
+waits for the write slot, A's slot and the read.
+
+Inside a stage the 557 cycles are the input register (1), window (3), FFT (272), mask (1), IFFT (272),
+square-scale-subtract (7) and output register (1). The window takes three cycles so that its multiply is a
+pipelined carry-save tree, and the mask compares in one. The replayed sample n is due at the stage's pins 551 cycles after
 the block's ``in_start``.
 
 Clocking
@@ -337,8 +348,8 @@ Clocking
      - 100 MHz
      - every flop in scan shift, on all five clock pins
 
-The core clock has four root gates: the front (lane read sides, aligner, replay, records), stage 1, stage 2 and the
-back (output unit). The always-on group holds the gate controls, ``chain_run``, the lane write-pointer synchronizers,
+The core clock has a root gate for the front (lane read sides, aligner, replay, records), one for each stage block
+and one for the back (output unit). The always-on group holds the gate controls, ``chain_run``, the lane write-pointer synchronizers,
 the reset synchronizers and the status and counters. A gate is open while its unit has work, and the stage gates also
 follow ``chain_run``. In idle (no blocks, strobes stopped) all four gates are closed, and only the always-on group,
 the clock trunk, the control domain and leakage remain. Every gate is forced open while the core reset is asserted.
@@ -401,8 +412,8 @@ all levels and the ten macros fill 54% of the core.
 
 - The west strip holds the lane receivers against their pins, the aligner and the replay controller, and both replay
   SRAMs stacked and mirrored so that their pins face east.
-- The middle holds stage 1 and then stage 2, with channels of at least 8 um to the north and the south. The replay
-  stream to stage 2 runs through the south channel with two pipeline flops.
+- The middle holds the stage block, with channels of at least 8 um to the north and the south. The block is a
+  rectangle, long in x, so that its data flows west to east and it fits the 2:1 die.
 - The north channel holds the control logic under the AXI4-Lite pins and the core clock root with its gate cluster
   at the die centre.
 - The east strip holds the output unit and the stream pins.
@@ -446,5 +457,5 @@ Test
 ----
 
 Full scan uses 16 chains balanced within 5%. Each stage block has 16 chains on its own scan ports, and the top
-stitches its own flops into 16 segments and chains segment N, stage 1 chain N and stage 2 chain N to ``scan_out[N]``.
+stitches its own flops into 16 segments and chains segment N and stage 1 chain N to ``scan_out[N]``.
 A chain that changes clock tree passes a lockup latch. The reset synchronizers are the only flops outside the chains.
