@@ -285,7 +285,7 @@ module replay_buffer #(
     wire [10:0] time_b;
     wire [10:0] time_c;
     reg         armed_b;
-    reg         armed_c;
+    wire        armed_c;
 
     wire due_b = chain_run & queued_b & (time_b == chain_time);
     wire due_c = chain_run & queued_c & (time_c == chain_time);
@@ -320,20 +320,21 @@ module replay_buffer #(
                 .head_time(time_c)
             );
 
+            reg armed;
+
             always @(posedge clk) begin
                 if (reset) begin
-                    armed_c <= 1'b0;
+                    armed <= 1'b0;
                 end else begin
-                    armed_c <= due_c | (armed_c & ~chain_run);
+                    armed <= due_c | (armed & ~chain_run);
                 end
             end
+
+            assign armed_c = armed;
         end else begin : g_no_queue_c
             assign queued_c = 1'b0;
             assign time_c = 11'd0;
-
-            always @(*) begin
-                armed_c = 1'b0;
-            end
+            assign armed_c = 1'b0;
         end
     endgenerate
 

@@ -1,0 +1,68 @@
+# Grenadier-SSBI
+
+Grenadier-SSBI removes signal-signal beat interference from the 256-sample blocks of a direct-detection DMT receiver.
+A block arrives every 256 core cycles at most over a three-lane forwarded-clock link, is stored in a replay buffer, and
+passes through a cancellation stage: a 256-point radix-2<sup>4</sup> FFT, a bin mask that keeps the signal sideband, an
+IFFT, and a unit that squares, scales and subtracts the estimate from the replayed block. The middle 192 samples leave
+on a 16-bit AXI4-Stream port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz
+core clock, from hand-written Verilog through OpenROAD-flow-scripts synthesis and our own Tcl stages.
+
+![Placed top level](runs/figures/grenadier_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
+and the review findings with their fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records
+are in [runs/](runs/README.rst).
+
+**Status: not signed off.** The design is placed at both levels at 1.125 GHz. Clock trees, routing, GDS and the full
+sign-off run have not been done yet, and every check that needs them stands open in `signoff/pending`.
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 256 cycles per block | 256 | bench `workload`, commit COMMIT_BENCH |
+| Latency, marker to first kept sample | 1,300 cycles | 621 | bench `workload`, commit COMMIT_BENCH |
+| Mutants caught, all / control | 85% / 70% | 93% / 85% | `signoff run --only mutants`, commit COMMIT_BENCH |
+| Cells, all levels (plan) | about 52,000 | FIGURE_CELLS | placement, RUN_PLACE |
+| Placed setup WNS at SS, stage / top | about -45 ps at placement | FIGURE_WNS | placement, RUN_PLACE |
+| Starting utilization of the top's core | 54% | FIGURE_UTIL | placement, RUN_PLACE |
+| SLVT share of cells | 25% | 0% | placement, RUN_PLACE |
+| Setup and hold at SS and FF after routing | no violation | not run | |
+| Core skew / insertion | 80 ps / 350 ps | not run (no clock tree yet) | |
+| Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | not run | |
+| Idle power | 15% of full load | not run | |
+| Static IR drop, stage / top | 0.5% / 1.5% | not run | |
+| DRC, LVS | clean | not run | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the design, one module per file; `rtl/gen/` has the twiddle ROM's generator |
+| `model/` | the bit-exact reference model and the vector generator |
+| `tests/cases/` | generated bench vectors (see their README) |
+| `tb/` | the top-level testbench and the SRAM models |
+| `tests/unit/`, `tests/scan/`, `tests/xcheck/` | unit benches, the scan shift simulation, the four-state reset check |
+| `constraints/` | SDC for each level, modes `func` and `shift` |
+| `flow/` | synthesis settings and our Tcl stages, by level |
+| `signoff/` | sign-off configurations, the specification's locked limits, the pending list |
+| `doc/` | specification, interface, review table |
+| `runs/` | the run table, run records, layout pictures and report excerpts |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD with OpenROAD-flow-scripts and the ASAP7
+platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. `.ci/run` checks for them and installs
+what a package manager can bring.
+
+## Building
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off gates for the RTL and bench with mutants, the vector check, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
+| `make stage-place`, `make top-place` | synthesis and placement of one level |
+| `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `python3 model/make_vectors.py` | writes the bench vectors |
+| `tests/unit/run_*.sh`, `tests/scan/run.sh`, `tests/xcheck/run.sh` | unit benches and the project's own checks |
+
+Build outputs go to `build/`, which is not part of the repository.
