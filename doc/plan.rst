@@ -176,9 +176,11 @@ of its first synthesis at about 48,000 cells and the top's own logic at about 12
 On the model's test signals one stage lowers the beat term by 12.8 dB and two stages by 20.0 dB (family A blocks
 of ``tests/cases``, configuration 1, as ``model/make_vectors.py`` prints it).
 
-With the link's 12-bit samples at its input, stage 1 never saturates: the windowed input fits 14 bits, the
-inverse transform returns about the input's own scale, and the estimate stays below 2\ :sup:`15`. The saturation
-logic serves a stage that takes 16-bit input, which is what a second stage would see.
+With the link's 12-bit samples at its input, stage 1's window and inverse butterflies never saturate: the
+windowed input fits 14 bits, and the inverse transform returns about the input's own scale. That saturation logic
+serves a stage that takes 16-bit input, which is what a second stage would see. The output's saturation is
+reachable with one stage, for example by a negative full-scale block with one positive spike under a wide band and
+the largest scale.
 
 Data flow
 ---------

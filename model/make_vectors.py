@@ -26,11 +26,11 @@ FAMILIES = {
 EDGE_BLOCKS = {
     "zero": "every sample 0",
     "plus": "every sample +2047",
-    "minus": "every sample -2048",
+    "spike": "+2047 at sample 128, -2048 elsewhere",
     "alternating": "+2047 and -2048 alternately",
     "impulse": "+2047 at sample 128, 0 elsewhere",
     "noise": "uniform random samples over the full 12-bit range",
-    "tone": "cosine of amplitude 2047 at bin 30",
+    "tone": "cosine of amplitude 2047 at bin 25",
     "step": "-2048 up to sample 127, +2047 from sample 128",
 }
 
@@ -61,8 +61,8 @@ def edge_block(random, kind):
         return np.zeros(model.N, dtype=np.int64)
     if kind == "plus":
         return np.full(model.N, 2047, dtype=np.int64)
-    if kind == "minus":
-        return np.full(model.N, -2048, dtype=np.int64)
+    if kind == "spike":
+        return np.where(n == 128, 2047, -2048).astype(np.int64)
     if kind == "alternating":
         return np.where(n % 2 == 0, 2047, -2048).astype(np.int64)
     if kind == "impulse":
@@ -70,7 +70,7 @@ def edge_block(random, kind):
     if kind == "noise":
         return random.randint(-2048, 2048, model.N).astype(np.int64)
     if kind == "tone":
-        return np.floor(2047.0 * np.cos(2.0 * np.pi * 30.0 * n / model.N) + 0.5).astype(np.int64)
+        return np.floor(2047.0 * np.cos(2.0 * np.pi * 25.0 * n / model.N) + 0.5).astype(np.int64)
     if kind == "step":
         return np.where(n < 128, -2048, 2047).astype(np.int64)
     raise ValueError(kind)
@@ -120,10 +120,9 @@ def realistic_config(family):
 
 
 def make_configs():
-    # Stage 1 keeps a narrow low band with DC at full scale, so its estimate of a full-scale block reaches
-    # about 16,000 and stage 2 gets inputs beyond 14 bits. Stage 2 keeps every bin because a one-sided band
-    # halves the signal and never lets the IFFT saturate.
-    narrow = ((12 << 8) | 0, 0xFFFF, 0x0000FF00, 0xC000)
+    # Stage 1 keeps every bin but DC at full scale, so the spike block's estimate drives its output into
+    # saturation. Stage 2, built only with two stages, keeps every bin at a large scale.
+    narrow = ((255 << 8) | 1, 0xFFFF, 0x0000FF00, 0xC000)
     return [
         (0x0000FF00, 0, 0x0000FF00, 0),
         realistic_config(FAMILIES["A"]),
@@ -183,9 +182,9 @@ J    S1_BAND   S1_SCALE  S2_BAND   S2_SCALE
 
 Configuration 0 is the reset state, in which the output equals the input. Configurations 1 and 2 cancel
 the beat term of blocks of family A and B. Their band covers the field's bins with a guard of
-{GUARD_BINS} bins, and their scale is 2^24 divided by the carrier level. Configuration 3 keeps a narrow
-low band at full scale in stage 1, so stage 2 gets inputs beyond 14 bits. Stage 2 keeps every bin, which
-saturates its window, its IFFT butterflies and the output.
+{GUARD_BINS} bins, and their scale is 2^24 divided by the carrier level. Configuration 3 keeps every bin
+but DC at full scale in stage 1, so the spike block saturates the output. With one stage the link's
+12-bit samples cannot saturate the window or the IFFT butterflies.
 
 Blocks
 ------

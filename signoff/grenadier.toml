@@ -103,3 +103,27 @@ reason = "registers are 32-bit words, so the two low byte-address bits select no
 what = "unread_input"
 names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register has bits above 15, so the upper half-word and its byte strobes are never stored"
+
+# Coverage
+# With STAGES = 1 the stage 2 start is tied to 0, and a 12-bit link sample keeps the stage's 14-bit datapath
+# inside its range. Output saturation is reachable and is not excluded.
+
+[[coverage.exclude]]
+module = "chain_control"
+text = ["stage2_tail != TAIL_CYCLES"]
+reason = "stage2_in_start is tied to 0 with STAGES = 1, so the stage 2 tail counter stays at TAIL_CYCLES"
+
+[[coverage.exclude]]
+module = "stage_window"
+text = ["out_data <= in_range ? rounded[13:0] : limit"]
+reason = "a 12-bit sample times a coefficient of at most 64, shifted right by 6, stays within -2048..2047"
+
+[[coverage.exclude]]
+module = "sdf_butterfly"
+text = ["assign loop_re = (difference_re[14] != difference_re[13])", "assign loop_im = (difference_im[14] != difference_im[13])", "assign sum_re = (total_re[14] != total_re[13])", "assign sum_im = (total_im[14] != total_im[13])"]
+reason = "FFT values stay within the 2048 magnitude of the windowed input, and every IFFT partial sum is an average of masked-signal samples, below 2048 times the band kernel's L1 norm (about 3.5) plus the rounding error, so no butterfly reaches 8192"
+
+[[coverage.exclude]]
+module = "product_sum"
+text = ["result <= overflow ?"]
+reason = "a rotation keeps the magnitude of its input (C^2 + S^2 <= 4096^2 + 1), and FFT and IFFT values stay below 8192 in magnitude for 12-bit link samples, so the rounded sum never leaves 14 bits"
