@@ -318,6 +318,8 @@ Where requests meet
      - the block is written to the ring and waits; it is dropped only when ten blocks are held
    * - a marker while ten blocks are held
      - the block is dropped whole and counted; a block already being written is never cut
+   * - a read held by RREADY low and a write to the same register
+     - RDATA keeps the value read when RVALID rose; the write takes effect as usual
    * - AW and W of one write in either order
      - the write takes effect when both have been taken; the order is free
 
