@@ -19,7 +19,7 @@ TOP_SDC ?= $(CURDIR)/constraints/grenadier.sdc
 STAGE_DIR := $(BUILD)/grenadier_stage
 TOP_DIR := $(BUILD)/grenadier
 
-.PHONY: all stage-synth stage-floorplan stage-place top-synth top-place check-floorplan
+.PHONY: all stage-synth stage-floorplan stage-stitch stage-place top-synth top-floorplan top-stitch top-place check-floorplan
 all: top-place
 
 # Synthesis
@@ -50,7 +50,10 @@ top-synth: $(TOP_DIR)/synth/1_2_yosys.v
 
 # Steps after synthesis
 # Each step reads the database of the step before it and writes its own, so
-# a run restarts from the step that changed.
+# a run restarts from the step that changed. Stitching after detailed
+# placement adds scan links, some long enough to break the slew limit, and
+# scan ports without their buffers, so a second repair and legalization
+# follow it.
 COMMON_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 STAGE_SETTINGS := flow/stage/settings.tcl
@@ -88,6 +91,9 @@ $(eval $(call step,STAGE,scan,pdn,flow/scan.tcl))
 $(eval $(call step,STAGE,gplace,scan,flow/global_place.tcl))
 $(eval $(call step,STAGE,repair,gplace,flow/repair.tcl))
 $(eval $(call step,STAGE,dplace,repair,flow/detail_place.tcl))
+$(eval $(call step,STAGE,stitch,dplace,flow/scan_stitch.tcl))
+$(eval $(call step,STAGE,scan_repair,stitch,flow/scan_repair.tcl))
+$(eval $(call step,STAGE,scan_place,scan_repair,flow/detail_place.tcl))
 
 $(eval $(call step,TOP,floorplan,,flow/top/floorplan.tcl,$(TOP_DIR)/synth/1_2_yosys.v $(TOP_SDC) $(STAGE_ABSTRACT).lef))
 $(eval $(call step,TOP,macros,floorplan,flow/top/macros.tcl))
@@ -95,42 +101,58 @@ $(eval $(call step,TOP,pins,macros,flow/top/pins.tcl))
 $(eval $(call step,TOP,taps,pins,flow/tapcell.tcl))
 $(eval $(call step,TOP,pdn,taps,flow/top/pdn.tcl))
 $(eval $(call step,TOP,scan,pdn,flow/scan.tcl))
-$(eval $(call step,TOP,gplace,scan,flow/global_place.tcl))
+$(eval $(call step,TOP,clock_root,scan,flow/top/clock_root.tcl))
+$(eval $(call step,TOP,gplace,clock_root,flow/global_place.tcl))
 $(eval $(call step,TOP,repair,gplace,flow/repair.tcl))
 $(eval $(call step,TOP,dplace,repair,flow/detail_place.tcl))
+$(eval $(call step,TOP,stitch,dplace,flow/scan_stitch.tcl,$(STAGE_DIR)/stitch/stitch.odb))
+$(eval $(call step,TOP,scan_repair,stitch,flow/scan_repair.tcl))
+$(eval $(call step,TOP,scan_place,scan_repair,flow/detail_place.tcl))
 
-# Placed reports and layout picture
+# Placed and stitched reports and layout picture
 # $(1) level prefix
 define reports
-$$($(1)_DIR)/reports/setup_paths.txt: $$($(1)_DIR)/dplace/dplace.odb flow/report.tcl flow/image.py
+$$($(1)_DIR)/reports/setup_paths.txt: $$($(1)_DIR)/scan_place/scan_place.odb flow/report.tcl flow/image.py
 	@mkdir -p $$(@D)
-	$$($(1)_ENV) STEP=report PREVIOUS_STEP=dplace $$(OPENROAD) -log $$($(1)_DIR)/reports/report.log flow/report.tcl
+	$$($(1)_ENV) STEP=report PREVIOUS_STEP=scan_place $$(OPENROAD) -log $$($(1)_DIR)/reports/report.log flow/report.tcl
 	timeout 10m $$(PYTHON_EXE) flow/image.py $$($(1)_DIR)/report/placed.def $$($(1)_DIR)/reports/layout.png $$($(1)_LEFS)
 endef
 $(eval $(call reports,STAGE))
 $(eval $(call reports,TOP))
 
-# Stage views for the top: abstract LEF and slow-corner Liberty of the placed block
-$(STAGE_ABSTRACT).lef: $(STAGE_DIR)/dplace/dplace.odb $(STAGE_DIR)/reports/setup_paths.txt flow/abstract.tcl
+# Stage views for the top: abstract LEF and slow-corner Liberty of the placed
+# and stitched block
+$(STAGE_ABSTRACT).lef: $(STAGE_DIR)/scan_place/scan_place.odb $(STAGE_DIR)/reports/setup_paths.txt flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(STAGE_ENV) SDC_VIEWS=1 STEP=abstract PREVIOUS_STEP=dplace $(OPENROAD) -log $(STAGE_DIR)/abstract/abstract.log flow/abstract.tcl
+	$(STAGE_ENV) SDC_VIEWS=1 STEP=abstract PREVIOUS_STEP=scan_place $(OPENROAD) -log $(STAGE_DIR)/abstract/abstract.log flow/abstract.tcl
 
 stage-floorplan: $(STAGE_DIR)/scan/scan.odb
+stage-stitch: $(STAGE_DIR)/scan_place/scan_place.odb
 stage-place: $(STAGE_DIR)/reports/setup_paths.txt $(STAGE_ABSTRACT).lef
+top-floorplan: $(TOP_DIR)/pins/pins.odb
+top-stitch: $(TOP_DIR)/scan_place/scan_place.odb
 top-place: $(TOP_DIR)/reports/setup_paths.txt
 
 # Floorplan and scan targets
+# check-floorplan holds both placed and stitched levels to them. ci-floorplan
+# needs only the stage placed: the top is held at its pins step, before any
+# cell is placed, so its chains and keep-outs are left to check-floorplan.
+# $(1) level environment, $(2) level, $(3) database, $(4) scope
 define check_level
-$(1) LEVEL=$(2) CHECK_DB=$(3) $(OPENROAD) -log $(dir $(3))check_floorplan.log flow/check_floorplan.tcl
+$(1) LEVEL=$(2) CHECK_DB=$(3) CHECK_SCOPE=$(4) $(OPENROAD) -log $(dir $(3))check_floorplan.log flow/check_floorplan.tcl
 endef
 
-.PHONY: check-stage-floorplan check-top-floorplan
+.PHONY: check-stage-floorplan check-top-floorplan check-top-settings ci-floorplan
 check-floorplan: check-stage-floorplan check-top-floorplan
+ci-floorplan: check-stage-floorplan check-top-settings
 
-check-stage-floorplan: $(STAGE_DIR)/dplace/dplace.odb
-	$(call check_level,$(STAGE_ENV),grenadier_stage,$(STAGE_DIR)/dplace/dplace.odb)
+check-stage-floorplan: $(STAGE_DIR)/scan_place/scan_place.odb
+	$(call check_level,$(STAGE_ENV),grenadier_stage,$(STAGE_DIR)/scan_place/scan_place.odb,placed)
 
-check-top-floorplan: $(TOP_DIR)/dplace/dplace.odb
-	$(call check_level,$(TOP_ENV),grenadier,$(TOP_DIR)/dplace/dplace.odb)
+check-top-floorplan: $(TOP_DIR)/scan_place/scan_place.odb $(STAGE_DIR)/reports/setup_paths.txt
+	$(call check_level,$(TOP_ENV),grenadier,$(TOP_DIR)/scan_place/scan_place.odb,placed)
+
+check-top-settings: $(TOP_DIR)/pins/pins.odb
+	$(call check_level,$(TOP_ENV),grenadier,$(TOP_DIR)/pins/pins.odb,floorplan)
 
 include mk/ci.mk

@@ -2,6 +2,13 @@
 
 set level $::env(LEVEL)
 set database $::env(CHECK_DB)
+# "placed" judges a placed and stitched database; "floorplan" judges the
+# outline, macros, pins and settings of a database from before placement.
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "placed"}]
+if {$scope ni {placed floorplan}} {
+  puts "FAIL unknown check scope $scope"
+  exit 2
+}
 foreach file [list $::env(SETTINGS) $database] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
@@ -40,10 +47,18 @@ proc area {master} {
 }
 
 # targets of the plan
+# The stage's die must leave the top's 8 um channels beside it in a core of
+# about 101 um, and its utilization is set by the width that the top can
+# give it. The top's 54% holds cells of both levels and every macro.
 set targets {
-  grenadier_stage {top_signal_layer M6 aspect 1.0 aspect_tolerance 0.02 chains 16}
+  grenadier_stage {top_signal_layer M6 max_die_height 84.6 utilization 0.62 utilization_band {0.58 0.66}
+                   chains 16 macros_here 4}
   grenadier       {top_signal_layer M7 aspect 0.5 aspect_tolerance 0.01 chains 16 channel 8.0
-                   utilization 0.54 supply_layers {M8 M9}}
+                   utilization 0.54 utilization_band {0.52 0.56} supply_layers {M8 M9}}
+}
+if {![dict exists $targets $level]} {
+  puts "FAIL no targets for level $level"
+  exit 2
 }
 set target [dict get $targets $level]
 
@@ -56,20 +71,53 @@ lassign [box_microns $die] die_left die_bottom die_right die_top
 
 # outline
 set aspect [expr {$core_height / $core_width}]
-check {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_tolerance]} \
-  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+set outline [format "die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2), aspect %.3f" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $core_width $core_height \
+  [expr {$core_width * $core_height}] $aspect]
+if {[dict exists $target aspect]} {
+  check {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_tolerance]} $outline
+} else {
+  set limit [dict get $target max_die_height]
+  check {$die_top - $die_bottom <= $limit} "$outline, no taller than $limit um"
+}
 
 # utilization
+# Before the scan step a plain flop counts as its scan twin, as the flow's
+# own outline does.
+proc scan_twin {master} {
+  if {[regexp {^DFF([HL])QN(x[123])(_ASAP7_75t_.*)$} [$master getName] -> edge drive tail]} {
+    set twin [[ord::get_db] findMaster "SDF${edge}${drive}${tail}"]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return $master
+}
+
+proc is_reset_synchronizer {name} {
+  foreach pattern $::reset_sync_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set cell_area 0.0
 set macro_area 0.0
 set stage_blocks 0
+set all_macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "grenadier_stage"} {
     incr stage_blocks
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area $master]}]
+    incr all_macros
   } else {
+    if {$scope eq "floorplan" && ![is_reset_synchronizer [$inst getName]]} {
+      set master [scan_twin $master]
+    }
     set cell_area [expr {$cell_area + [area $master]}]
   }
 }
@@ -81,18 +129,23 @@ if {$stage_blocks > 0} {
   set channel [open $::env(STAGE_UTILIZATION) r]
   set stage [dict create {*}[read $channel]]
   close $channel
+  foreach key {cell_area_um2 macro_area_um2 macros} {
+    if {![dict exists $stage $key]} {
+      puts "FAIL no $key in $::env(STAGE_UTILIZATION)"
+      exit 2
+    }
+  }
   set cell_area [expr {$cell_area + $stage_blocks * [dict get $stage cell_area_um2]}]
   set macro_area [expr {$macro_area + $stage_blocks * [dict get $stage macro_area_um2]}]
+  set all_macros [expr {$all_macros + $stage_blocks * [dict get $stage macros]}]
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-lassign $utilization_band low high
+lassign [dict get $target utilization_band] low high
 check {$utilization >= $low && $utilization <= $high} \
-  [format "utilization %.3f within %.2f to %.2f" $utilization $low $high]
-if {[dict exists $target utilization]} {
-  set plan [dict get $target utilization]
-  check {$plan >= $low && $plan <= $high && $core_utilization == $plan} \
-    "settings start from the planned utilization $plan"
-}
+  [format "utilization %.3f (%.0f um2 of cells and %.0f um2 of %d macros, all levels) within %.2f to %.2f" \
+    $utilization $cell_area $macro_area $all_macros $low $high]
+set plan [dict get $target utilization]
+check {$core_utilization == $plan} "settings start from the planned utilization $plan"
 
 # macros: inside the core, fixed, apart, oriented, pins facing the logic
 set macros {}
@@ -101,8 +154,13 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-check {[llength $macros] == [dict get {grenadier_stage 4 grenadier 4} $level]} \
-  "[llength $macros] macros placed at this level"
+if {$level eq "grenadier"} {
+  # two replay SRAMs and one block a stage, four macros in each block
+  check {$stage_blocks >= 1 && [llength $macros] == 2 + $stage_blocks && $all_macros == 2 + 4 * $stage_blocks} \
+    "[llength $macros] macros at this level, $stage_blocks stage blocks, $all_macros macros in all"
+} else {
+  check {[llength $macros] == [dict get $target macros_here]} "[llength $macros] macros placed at this level"
+}
 
 proc pin_side {inst} {
   set xs {}
@@ -138,10 +196,8 @@ proc macro_role {inst} {
     fakeregfile_64x64 {set delay 64}
     fakeram_256x64 {return replay_bank}
     grenadier_stage {
-      foreach role {u_stage1 u_stage2} {
-        if {[string match *$role $name]} {
-          return $role
-        }
+      if {[regexp {(u_stage[0-9]+)$} $name -> role]} {
+        return $role
       }
       return unknown
     }
@@ -174,7 +230,7 @@ foreach inst $macros {
     u_stage* {
       set channel [dict get $target channel]
       check {$bottom - $core_bottom >= $channel && $core_top - $top >= $channel} \
-        [format "%s channels %.1f south and %.1f north" $name [expr {$bottom - $core_bottom}] [expr {$core_top - $top}]]
+        [format "%s channels %.2f south and %.2f north" $name [expr {$bottom - $core_bottom}] [expr {$core_top - $top}]]
     }
   }
   foreach other $macros {
@@ -185,7 +241,7 @@ foreach inst $macros {
   }
 }
 
-# data flow order at the top: replay banks, stage 1, stage 2, west to east
+# data flow order at the top: replay banks, then the stages in chain order
 if {$level eq "grenadier"} {
   set order {}
   foreach inst $macros {
@@ -193,25 +249,59 @@ if {$level eq "grenadier"} {
   }
   set order [lsort -real -index 1 $order]
   set roles [lmap entry $order {lindex $entry 0}]
-  check {$roles eq {replay_bank replay_bank u_stage1 u_stage2}} "macros west to east: $roles"
+  set planned {replay_bank replay_bank}
+  for {set number 1} {$number <= $stage_blocks} {incr number} {
+    lappend planned u_stage$number
+  }
+  check {$roles eq $planned} "macros west to east: $roles"
+}
+
+if {$scope eq "floorplan"} {
+  puts "note keep-outs, scan flops and chains are judged on the placed and stitched database"
 }
 
 # keep-outs: no standard cell within the halo of a macro
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  lassign [box_microns [$inst getBBox]] left bottom right top
-  foreach macro $macros {
-    lassign [box_microns [$macro getBBox]] macro_left macro_bottom macro_right macro_top
-    if {$left < $macro_right + $macro_halo - 0.001 && $right > $macro_left - $macro_halo + 0.001 &&
-        $bottom < $macro_top + $macro_halo - 0.001 && $top > $macro_bottom - $macro_halo + 0.001} {
-      incr intruders
+if {$scope eq "placed"} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    foreach macro $macros {
+      lassign [box_microns [$macro getBBox]] macro_left macro_bottom macro_right macro_top
+      if {$left < $macro_right + $macro_halo - 0.001 && $right > $macro_left - $macro_halo + 0.001 &&
+          $bottom < $macro_top + $macro_halo - 0.001 && $top > $macro_bottom - $macro_halo + 0.001} {
+        incr intruders
+      }
     }
   }
+  check {$intruders == 0} "$intruders cells inside the $macro_halo um keep-out of a macro"
 }
-check {$intruders == 0} "$intruders cells inside the $macro_halo um keep-out of a macro"
+
+# root clock gates in the north channel under the core_clk pin
+if {$scope eq "placed" && $level eq "grenadier"} {
+  set middle [expr {($die_left + $die_right) / 2}]
+  set block_top $core_bottom
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "grenadier_stage"} {
+      set block_top [expr {max($block_top, [lindex [box_microns [$inst getBBox]] 3])}]
+    }
+  }
+  set gates 0
+  set astray {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    if {abs(($left + $right) / 2 - $middle) > 10.0 || $bottom < $block_top} {
+      lappend astray [$inst getName]
+    }
+  }
+  check {$gates > 0 && [llength $astray] == 0} "$gates root clock gates within 10 um of the middle of the north channel $astray"
+}
 
 # pin sides
 proc side_of {bterm} {
@@ -294,76 +384,195 @@ if {$level eq "grenadier"} {
 }
 
 # scan flops: every flop but the reset synchronizers
-set plain {}
 set scan_flops {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
-    lappend scan_flops $inst
-  } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
-    set kept 0
-    foreach pattern $reset_sync_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set kept 1
-      }
-    }
-    if {!$kept} {
+if {$scope eq "placed"} {
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend scan_flops $inst
+    } elseif {[regexp {^(DFF|ASYNC_DFF)} $master] && ![is_reset_synchronizer [$inst getName]]} {
       lappend plain [$inst getName]
     }
   }
+  check {[llength $scan_flops] > 0 && [llength $plain] == 0} \
+    "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
 }
-check {[llength $scan_flops] > 0 && [llength $plain] == 0} \
-  "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
 
-# scan chains, once stitched: each scan_in port reaches its scan_out port
-proc next_scan_input {net} {
+# scan chains
+# Each chain is walked from its scan_in port to its scan_out port through
+# buffers and inverters, scan flops (SI to QN), lockup latches (D to Q) and
+# the same chain of each hardened block, whose length comes from that
+# block's own chain report.
+proc block_chain_lengths {master_name} {
+  set path [file join [file dirname $::env(LEVEL_DIR)] $master_name reports scan_chains.txt]
+  if {![file readable $path]} {
+    puts "FAIL chain report of block $master_name not readable: $path"
+    exit 2
+  }
+  set channel [open $path r]
+  set lengths [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(yes|no)\s+(\d+)\s} $line -> chain length]} {
+      dict set lengths $chain $length
+    }
+  }
+  close $channel
+  if {[dict size $lengths] != [dict get $::target chains]} {
+    puts "FAIL chain report $path gives [dict size $lengths] chains, not [dict get $::target chains]"
+    exit 2
+  }
+  return $lengths
+}
+
+# Scan inputs on a net: flop SI pins, lockup latch D pins and block chain
+# inputs. Functional loads of a flop's output are not on the chain.
+proc chain_inputs {net chain} {
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      if {$pin eq "scan_in\[$chain\]"} {
+        lappend found [list block $iterm]
+      }
+    } elseif {[string match SDF* $name] && $pin eq "SI"} {
+      lappend found [list flop $iterm]
+    } elseif {[regexp {^D[HL]Lx} $name] && $pin eq "D"} {
+      lappend found [list latch $iterm]
     }
   }
-  return ""
+  return $found
 }
 
-set stitched 0
-foreach inst $scan_flops {
-  if {[[$inst findITerm SI] getNet] ne "NULL"} {
-    incr stitched
+proc is_chain_end {net chain} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      return 1
+    }
   }
+  return 0
 }
-if {$stitched == 0} {
-  if {[info exists ::env(REQUIRE_CHAINS)]} {
-    check 0 "scan chains stitched"
-  } else {
-    puts "note scan chains not stitched yet, so not judged"
+
+# Whether a net reaches the chain within a few buffers
+proc leads_on {net chain depth} {
+  if {[llength [chain_inputs $net $chain]] > 0 || [is_chain_end $net $chain]} {
+    return 1
   }
-} else {
-  set lengths {}
-  for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set length 0
-    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    while {$net ne "NULL"} {
-      set si [next_scan_input $net]
-      if {$si eq ""} {
-        break
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [leads_on $output $chain [expr {$depth - 1}]]} {
+        return 1
       }
-      incr length
-      set net [[[$si getInst] findITerm QN] getNet]
-      if {$length > [llength $scan_flops]} {
+    }
+  }
+  return 0
+}
+
+# The chain's next cell input on a net, as {kind iterm}, or empty where the
+# chain ends or breaks. A fork is reported once.
+proc chain_successor {net chain} {
+  set found [chain_inputs $net $chain]
+  if {[llength $found] == 0 && ![is_chain_end $net $chain]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [leads_on $output $chain 4]} {
+          lappend found [list buffer $iterm]
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    puts "FAIL chain $chain forks at net [$net getName]"
+    incr ::failures
+    return ""
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+if {$scope eq "placed"} {
+  set instance_count [llength [$block getInsts]]
+  set block_lengths [dict create]
+  set lengths {}
+  set traced 0
+  set latches 0
+  for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      check 0 "chain $chain has its scan_in and scan_out ports"
+      continue
+    }
+    set net [$input getNet]
+    set length 0
+    set flops 0
+    set blocks {}
+    set steps 0
+    while {$net ne "NULL" && [set next [chain_successor $net $chain]] ne ""} {
+      lassign $next kind iterm
+      set inst [$iterm getInst]
+      switch $kind {
+        flop {
+          incr flops
+          incr length
+          set net [output_net $inst QN]
+        }
+        latch {
+          incr latches
+          set net [output_net $inst Q]
+        }
+        buffer {
+          set net [output_net $inst Y]
+        }
+        block {
+          set master_name [[$inst getMaster] getName]
+          if {![dict exists $block_lengths $master_name]} {
+            dict set block_lengths $master_name [block_chain_lengths $master_name]
+          }
+          incr length [dict get $block_lengths $master_name $chain]
+          lappend blocks [$inst getName]
+          set net [output_net $inst "scan_out\[$chain\]"]
+        }
+      }
+      if {[incr steps] > $instance_count} {
         break
       }
     }
-    set reached [expr {$net ne "NULL" && [$block findBTerm "scan_out\[$chain\]"] ne "NULL" &&
-                       [[$block findBTerm "scan_out\[$chain\]"] getNet] eq $net}]
-    check $reached "chain $chain from scan_in to scan_out through $length flops"
+    set reached [expr {$net ne "NULL" && [$output getNet] eq $net}]
+    check $reached "chain $chain from scan_in to scan_out: $length shift cycles, $flops flops here, blocks {$blocks}"
+    incr traced $flops
     lappend lengths $length
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  check {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest} \
-    "chains balanced within 5% ($shortest to $longest flops)"
-  check {[tcl::mathfunc::+ 0 {*}$lengths] == [llength $scan_flops]} "every scan flop on a chain"
+  if {[llength $lengths] > 0} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check {[llength $lengths] == [dict get $target chains] && $shortest > 0 &&
+           ($longest - $shortest) <= 0.05 * $longest} \
+      "[llength $lengths] chains balanced within 5% ($shortest to $longest shift cycles)"
+  }
+  check {$traced == [llength $scan_flops]} "$traced of [llength $scan_flops] scan flops on a chain, $latches lockup latches"
+  if {$level eq "grenadier"} {
+    check {[dict size $block_lengths] > 0} "chains pass through the stage blocks"
+  }
 }
 
 # routing layers

@@ -76,9 +76,10 @@ foreach name {LVT RVT SLVT} {
 append text [format "\nslvt_share %.4f" [expr {double([dict get $flavors SLVT]) / $logical_cells}]]
 write_report cells.txt $text
 
-set text [format "core_um %.2f x %.2f\ncore_area_um2 %.1f\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\nutilization %.4f" \
-  [microns [$core dx]] [microns [$core dy]] $core_area $cell_area $macro_area \
-  [expr {($cell_area + $macro_area) / $core_area}]]
+set die [[block] getDieArea]
+set text [format "die_width_um %.2f\ndie_height_um %.2f\ncore_width_um %.2f\ncore_height_um %.2f\ncore_area_um2 %.1f\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\nutilization %.4f" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $core_area $cell_area \
+  [expr {[info exists counts(macro)] ? $counts(macro) : 0}] $macro_area [expr {($cell_area + $macro_area) / $core_area}]]
 
 # At the top the stage blocks count by the cells and macros they hold
 set stages [instances_of grenadier_stage]
@@ -88,13 +89,21 @@ if {[llength $stages] > 0} {
   close $channel
   set filled [expr {$cell_area + $macro_area + [llength $stages] * ([dict get $stage cell_area_um2] \
     + [dict get $stage macro_area_um2] - [master_area [[lindex $stages 0] getMaster]])}]
-  append text [format "\nall_levels_filled_um2 %.1f\nall_levels_utilization %.4f" $filled [expr {$filled / $core_area}]]
+  set all_macros [expr {$counts(macro) + [llength $stages] * ([dict get $stage macros] - 1)}]
+  append text [format "\nall_levels_macros %d\nall_levels_filled_um2 %.1f\nall_levels_utilization %.4f" \
+    $all_macros $filled [expr {$filled / $core_area}]]
 }
 write_report utilization.txt $text
 
 # worst setup paths
 sta::redirect_file_begin $reports/setup_paths.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins net fanout} -digits 1
+sta::redirect_file_end
+
+# worst hold paths
+sta::redirect_file_begin $reports/hold_paths.txt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins net fanout} -digits 1
 sta::redirect_file_end
 

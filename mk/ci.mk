@@ -1,7 +1,7 @@
 # Continuous integration: sign-off gates, model vectors and the stage through global placement
 
 SIGNOFF ?= signoff
-CI_STAGE_PLACED ?= build/grenadier_stage/dplace/dplace.odb
+CI_STAGE_PLACED ?= build/grenadier_stage/scan_place/scan_place.odb
 CI_TOP_SYNTH ?= build/grenadier/synth/1_2_yosys.v
 
 .PHONY: ci
@@ -12,4 +12,4 @@ ci:
 	$(SIGNOFF) run signoff/grenadier_stage.toml --early $(CI_STAGE_PLACED)
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/grenadier.toml --early $(CI_TOP_SYNTH)
-	$(MAKE) check-floorplan
+	$(MAKE) ci-floorplan

@@ -42,8 +42,12 @@ set top [expr {$die_height - $core_margin}]
 set_io_pin_constraint -pin_names [side_ports west] -region left:$west_bottom-$top -group -order
 set_io_pin_constraint -pin_names [side_ports east] -region right:$east_bottom-$top -group -order
 
-# Scan pins between the macro columns on the south edge
+# Configuration on the north edge over the FFT's end of the block, near the
+# top's block records
 set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [side_ports north] -region top:$west_end-[expr {$west_end + $die_width / 4}] -group -order
+
+# Scan pins between the macro columns on the south edge
 set scan_inputs [concat [port_names scan_en] [port_names scan_in]]
 set_io_pin_constraint -pin_names $scan_inputs -region bottom:$west_end-$middle -group -order
 set_io_pin_constraint -pin_names [port_names scan_out] -region bottom:$middle-$east_start -group -order

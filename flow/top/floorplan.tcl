@@ -1,4 +1,4 @@
-# Top outline from the cell area of every level and the ten macros
+# Top outline from the cell area of every level and the macros of both levels
 
 source $::env(FLOW_DIR)/load.tcl
 open_netlist
@@ -17,26 +17,31 @@ set stage_cells [dict get $stage_figures cell_area_um2]
 set stage_macros [dict get $stage_figures macro_area_um2]
 
 set stages [instances_of grenadier_stage]
+if {[llength $stages] == 0} {
+  error "no grenadier_stage instance in the netlist"
+}
 set stage_master [[lindex $stages 0] getMaster]
 set stage_width [microns [$stage_master getWidth]]
 set stage_height [microns [$stage_master getHeight]]
+set stage_count [llength $stages]
 set replay_master [[ord::get_db] findMaster fakeram_256x64]
 set replay_width [microns [$replay_master getWidth]]
 set replay_height [microns [$replay_master getHeight]]
 
-set sram_area [expr {$macro_area - [llength $stages] * [master_area $stage_master]}]
-set filled [expr {$cell_area + $sram_area + [llength $stages] * ($stage_cells + $stage_macros)}]
+set sram_area [expr {$macro_area - $stage_count * [master_area $stage_master]}]
+set filled [expr {$cell_area + $sram_area + $stage_count * ($stage_cells + $stage_macros)}]
 
-# 2:1 core at the target utilization, grown to fit the blocks, the strips
-# and the channels
+# 2:1 core at the target utilization, grown only where the strips, the
+# blocks and their channels need more. One row of slack lets the blocks sit
+# on the row grid with the full channel on both sides.
 set row_height 0.27
+set site_width 0.054
 set height [expr {sqrt($filled / $core_utilization * $core_aspect)}]
-set fit_width [expr {$lane_strip + $replay_width + $reader_strip + [llength $stages] * $stage_width \
-  + ([llength $stages] - 1) * $stage_gap + $output_strip}]
-set fit_height [expr {max($stage_height + 2 * $channel_min, 2 * $replay_height + $macro_gap + 2 * $macro_halo)}]
-set height [expr {max($height, $fit_height, $fit_width * $core_aspect)}]
-set height [round_up $height $row_height]
-set width [round_up [expr {$height / $core_aspect}] $row_height]
+set fit_width [expr {$lane_strip + $replay_width + 2 * $macro_halo + $reader_strip \
+  + $stage_count * ($stage_width + 2 * $block_halo) + ($stage_count - 1) * $stage_gap + $output_strip}]
+set fit_height [expr {max($stage_height + 2 * $channel_min + $row_height, 2 * $replay_height + $macro_gap + 2 * $macro_halo)}]
+set height [round_up [expr {max($height, $fit_height, $fit_width * $core_aspect)}] $row_height]
+set width [round_up [expr {$height / $core_aspect}] $site_width]
 
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
@@ -49,8 +54,9 @@ eliminate_dead_logic
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
-write_report floorplan.txt [format "top_cell_area_um2 %.1f (scan flops counted)\nreplay_macro_area_um2 %.1f\nstage_cell_area_um2 %.1f x %d\nstage_macro_area_um2 %.1f x %d\nstage_block_um %.2f x %.2f\ncore_um %.2f x %.2f\ndie_um %.2f x %.2f\nstart_utilization %.3f" \
-  $cell_area $sram_area $stage_cells [llength $stages] $stage_macros [llength $stages] \
-  $stage_width $stage_height $width $height $die_width $die_height [expr {$filled / ($width * $height)}]]
+write_report floorplan.txt [format "top_cell_area_um2 %.1f (scan flops counted)\nreplay_macro_area_um2 %.1f\nstage_cell_area_um2 %.1f x %d\nstage_macro_area_um2 %.1f x %d\nstage_block_um %.2f x %.2f\nutilization_core_um %.2f x %.2f\nfit_core_um %.2f x %.2f\ncore_um %.2f x %.2f\ndie_um %.2f x %.2f\nstart_utilization %.3f" \
+  $cell_area $sram_area $stage_cells $stage_count $stage_macros $stage_count \
+  $stage_width $stage_height [expr {sqrt($filled / $core_utilization / $core_aspect)}] [expr {sqrt($filled / $core_utilization * $core_aspect)}] \
+  $fit_width $fit_height $width $height $die_width $die_height [expr {$filled / ($width * $height)}]]
 
 save_step

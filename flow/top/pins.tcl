@@ -41,7 +41,8 @@ foreach base {s_axil_araddr s_axil_arvalid s_axil_arready
 set_io_pin_constraint -pin_names $write_side -region top:[expr {0.15 * $width}]-[expr {$middle - 2}] -group -order
 set_io_pin_constraint -pin_names $read_side -region top:[expr {$middle + 2}]-[expr {0.85 * $width}] -group -order
 
-# Scan inputs under stage 1, outputs under stage 2, which end the chains
+# Scan inputs under the west half of the stage row, outputs under its east
+# half, where the chains leave the last stage
 set scan_inputs [concat [port_names scan_en] [port_names scan_in]]
 set_io_pin_constraint -pin_names $scan_inputs -region bottom:[expr {0.1 * $width}]-[expr {$middle - 2}] -group -order
 set_io_pin_constraint -pin_names [port_names scan_out] -region bottom:[expr {$middle + 2}]-[expr {0.9 * $width}] -group -order

@@ -1,16 +1,25 @@
 # Floorplan and flow settings of the top level
 
 # floorplan
-# Cells of every level and the ten macros fill 54% of a core twice as wide as
-# it is tall. The core grows where the blocks, strips and channels need more.
+# With one stage the top holds 1,430 um2 of its own cells (scan flops
+# counted, synthesis buffers removed) and 1,404 um2 of replay SRAMs, and the
+# stage block 7,050 um2 of cells and 1,030 um2 of macros as placed. At 54%
+# the 10,910 um2 need a 2:1 core of 201 x 100.5 um. West to east the core
+# holds the lane receivers (6 um), the SRAM stack with its keep-outs
+# (20.7 um), the aligner, replay writer and readers and block records (7 um
+# or more), the stage block with its keep-outs (163.9 um) and the output unit
+# (4 um), 201.6 um in all. The block's 84.5 um die with channels of 8 um and
+# a row of slack takes 100.8 um. These set the core at 202 x 101 um, 53.5%
+# full at the floorplan, and each channel comes out at 8.1 um or more. The
+# rows stop 2 um from every macro, so the reader strip keeps 6.3 um of rows
+# and the output strip 3 um.
 set core_utilization 0.54
-set utilization_band {0.45 0.62}
 set core_aspect 0.5
 set core_margin 1.08
-set lane_strip 8.0
-set reader_strip 6.0
+set lane_strip 6.0
+set reader_strip 7.0
 set stage_gap 6.0
-set output_strip 6.0
+set output_strip 4.0
 set channel_min 8.0
 
 # macros
@@ -22,6 +31,9 @@ set macro_orientations {
   u_stage1    R0
   u_stage2    R0
 }
+
+# clock root
+set root_flop_pattern {*u_chain_control.chain_run*}
 
 # pins
 set pin_layer_horizontal M4

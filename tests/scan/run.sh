@@ -17,9 +17,9 @@ if [ $# -ge 2 ]; then
     shift
     designs=("$@")
 else
-    designs=("$repository/build/$top/stitch/stitch.odb")
+    designs=("$repository/build/$top/scan_place/scan_place.odb")
     if [ "$top" = grenadier ]; then
-        designs+=("$repository/build/grenadier_stage/stitch/stitch.odb")
+        designs+=("$repository/build/grenadier_stage/scan_place/scan_place.odb")
     fi
 fi
 work=${SCAN_WORK:-$repository/build/scan/sim/$top}
