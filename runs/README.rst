@@ -59,3 +59,23 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 
      - 2,225
      - :doc:`r03_first_placement`
+   * - r04
+     - stage
+     - placement and scan stitching, 162 x 85 um block
+     - -12.6
+     - -34.9
+     - +17.9
+     - 
+     - 
+     - 7,049
+     - :doc:`r04_one_stage_placement`
+   * - r04
+     - top, one stage
+     - placement and scan stitching
+     - -15.4
+     - -177.4
+     - +15.8
+     - 
+     - 
+     - 1,582
+     - :doc:`r04_one_stage_placement`

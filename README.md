@@ -7,7 +7,7 @@ IFFT, and a unit that squares, scales and subtracts the estimate from the replay
 on a 16-bit AXI4-Stream port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz
 core clock, from hand-written Verilog through OpenROAD-flow-scripts synthesis and our own Tcl stages.
 
-![Placed top level](runs/figures/grenadier_place.png)
+![Placed top level: replay SRAMs at the west, the stage block in the middle](runs/figures/grenadier_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 and the review findings with their fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records
@@ -20,13 +20,15 @@ sign-off run have not been done yet, and every check that needs them stands open
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 256 cycles per block | 256 | bench `workload`, commit COMMIT_BENCH |
-| Latency, marker to first kept sample | 1,300 cycles | 621 | bench `workload`, commit COMMIT_BENCH |
-| Mutants caught, all / control | 85% / 70% | 93% / 85% | `signoff run --only mutants`, commit COMMIT_BENCH |
-| Cells, all levels (plan) | about 52,000 | FIGURE_CELLS | placement, RUN_PLACE |
-| Placed setup WNS at SS, stage / top | about -45 ps at placement | FIGURE_WNS | placement, RUN_PLACE |
-| Starting utilization of the top's core | 54% | FIGURE_UTIL | placement, RUN_PLACE |
-| SLVT share of cells | 25% | 0% | placement, RUN_PLACE |
+| Throughput | 256 cycles per block | 256 | bench `workload`, commit e233568 |
+| Latency, marker to first kept sample | 1,300 cycles | 621 | bench `workload`, commit e233568 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit e233568 |
+| Cells, all levels, taps aside (plan) | about 52,000 | 58,547 (stage 48,364, top 10,183) | run r04, commit 3916765 |
+| Placed setup WNS / TNS at SS, stage | about -45 ps at placement | -12.6 ps / -34.9 ps | run r04, commit 3916765 |
+| Placed setup WNS / TNS at SS, top | about -45 ps at placement | -15.4 ps / -177.4 ps | run r04, commit 3916765 |
+| Utilization of the top's core, all levels | 54% | 54.3% (die 204.12 x 103.14 um) | run r04, commit 3916765 |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.8% | `signoff run --only coverage`, commit e233568 |
+| SLVT share of cells | 25% | 0% | run r04, commit 3916765 |
 | Setup and hold at SS and FF after routing | no violation | not run | |
 | Core skew / insertion | 80 ps / 350 ps | not run (no clock tree yet) | |
 | Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | not run | |
