@@ -3,8 +3,8 @@ design = "designs/grenadier_stage.json"
 
 [files]
 synth = "build/grenadier_stage/synth/1_2_yosys.v"
-odb = "build/grenadier_stage/final/6_final.odb"
-gds = "build/grenadier_stage/final/6_final.gds"
+odb = "build/grenadier_stage/final/final.odb"
+gds = "build/grenadier_stage/final/final.gds"
 
 # Modes
 
