@@ -156,3 +156,4 @@ check-top-settings: $(TOP_DIR)/pins/pins.odb
 	$(call check_level,$(TOP_ENV),grenadier,$(TOP_DIR)/pins/pins.odb,floorplan)
 
 include mk/ci.mk
+include mk/figures.mk
