@@ -79,3 +79,13 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 
      - 1,582
      - :doc:`r04_one_stage_placement`
+   * - r05
+     - stage
+     - routed, GDS, sign-off run
+     - +22.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 7,169
+     - :doc:`r05_stage_routed`
