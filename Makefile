@@ -157,3 +157,5 @@ check-top-settings: $(TOP_DIR)/pins/pins.odb
 
 include mk/ci.mk
 include mk/figures.mk
+include mk/backend.mk
+include mk/backend_top.mk

@@ -1,0 +1,133 @@
+# Slow and fast corners of the top, with the routed stage block's view of each corner
+
+source $::env(FLOW_DIR)/corners.tcl
+
+if {![info exists ::env(STAGE_VIEWS)]} {
+  error "STAGE_VIEWS is not set"
+}
+set stage_views $::env(STAGE_VIEWS)
+
+rename corner_liberty_files kit_liberty_files
+proc corner_liberty_files {tag} {
+  set view $::stage_views/grenadier_stage_[string tolower $tag].lib
+  if {![file readable $view]} {
+    error "stage view $view not readable"
+  }
+  return [concat [kit_liberty_files $tag] [list $view]]
+}
+
+proc capture_report {command} {
+  set file [file tempfile path]
+  close $file
+  sta::redirect_file_begin $path
+  uplevel #0 $command
+  sta::redirect_file_end
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  return $text
+}
+
+# Worst slack of each side and scene, then TNS and the electrical checks
+proc timing_summary {title} {
+  set text "$title\n"
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      append text "$scene [dict get {max setup min hold} $side]\n"
+      append text [capture_report [list report_checks -path_delay $side -scenes $scene -format slack_only]]
+    }
+  }
+  append text [capture_report {report_tns -digits 1}]
+  append text [capture_report {report_check_types -max_slew -max_capacitance -max_fanout}]
+  return $text
+}
+
+proc setup_worst {} {
+  set worst inf
+  foreach {-> slack} [regexp -all -inline {\n\S+\s+(-?[0-9.]+)} \
+      [capture_report {report_checks -path_delay max -scenes slow -format slack_only}]] {
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Late arrival of the rising clock edge at pins, by scene
+proc clock_arrivals {pins} {
+  capture_report {report_worst_slack -max}
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set best {}
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene]} {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $best $scene] || $arrival > [dict get $best $scene]} {
+          dict set best $scene $arrival
+        }
+      }
+    }
+    $paths finish
+    dict for {scene arrival} $best {
+      dict lappend found $scene $arrival
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins scene} {
+  set values [dict get [clock_arrivals $pins] $scene]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc arrival_summary {label pins} {
+  set text ""
+  dict for {scene values} [clock_arrivals $pins] {
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    append text [format "%-16s %-5s pins %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps\n" $label $scene \
+      [llength $values] [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  return $text
+}
+
+# Timer pin of a register's clock iterm
+proc clock_pin_of {iterm} {
+  if {![info exists ::register_clock_pins]} {
+    set ::register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+      dict set ::register_clock_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+  return [dict get $::register_clock_pins $iterm]
+}
+
+# Register clock pins on a net and every net below it through buffers
+proc sinks_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [clock_pin_of $iterm]
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}

@@ -1,0 +1,421 @@
+# Top clock trees, padding to the stage block's insertion, post-tree constraints and timing repair
+
+source $::env(FLOW_DIR)/top/corners.tcl
+
+open_previous_corners
+set_dont_use $dont_use_cells
+
+# Macro clock pins off the tree
+# The tree builder would give the replay SRAMs and the stage block a macro
+# tree of their own. The SRAMs go back on the register leaves after the tree
+# is built, and the block pin stays a short wire from its root gate, since
+# the block carries about 210 ps of tree inside.
+set sram_clock_pins {}
+foreach inst [instances_of fakeram_256x64] {
+  lappend sram_clock_pins [$inst findITerm clk]
+}
+set stage_clock_pins {}
+foreach stage [instances_of grenadier_stage] {
+  set iterm [$stage findITerm core_clk]
+  lappend stage_clock_pins [list $iterm [$iterm getNet]]
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+foreach entry $stage_clock_pins {
+  [lindex $entry 0] disconnect
+}
+
+# Lane capture clusters
+# The ten capture flops of each lane stand beside the lane's pins and hang on
+# one buffer of their own from the strobe pin, so their strobe and data paths
+# are short and alike. They are off the strobe net while the tree is built.
+set core [[block] getCoreArea]
+set capture {}
+foreach lane {0 1 2} {
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[regexp "^u_front_end\\.u_lane${lane}\\.(rise|fall)_sample" [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 10} {
+    error "lane $lane has [llength $flops] capture flops, expected 10"
+  }
+  set strobe [[block] findBTerm lane${lane}_strobe]
+  set pin_box [$strobe getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row_height 270
+  set index 0
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    set column [expr {$index / 5}]
+    set row [expr {$index % 5 - 2}]
+    $flop setLocation [expr {[$core xMin] + 600 + $column * 1700}] [expr {$pin_y + $row * $row_height}]
+    $flop setPlacementStatus PLACED
+    [$flop findITerm CLK] disconnect
+    incr index
+  }
+  dict set capture $lane $flops
+}
+detailed_placement
+
+# Trees
+# One LVT buffer family for every clock, with clock wires estimated on M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Leaf buffers beside their registers
+# The builder keeps its buffers off the stage block and the SRAMs, so the
+# leaves of the output strip and of the lockup latches beside the block were
+# legalized up to 170 um from their registers. Each leaf buffer with a far
+# register moves to the centre of its registers before legalizing.
+set moved 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far 0
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > 30000} {
+      set far 1
+    }
+    incr x $sink_x
+    incr y $sink_y
+  }
+  if {$far} {
+    $driver setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    incr moved
+  }
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
+
+# Latency balancing undone
+# The builder balances the gated branches by depth and puts a chain of delay
+# buffers ahead of the stage's root gate, whose branch it sees empty. The
+# chains come out, and the top branches are padded to the block below.
+set delay_buffers {}
+foreach inst [[block] getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+puts "delay buffers removed: [llength $delay_buffers]"
+
+# Stage block pins back on their root gates
+foreach entry $stage_clock_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+
+# Capture buffers at the lane pins
+set capture_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {lane flops} $capture {
+  set strobe_net [[[block] findBTerm lane${lane}_strobe] getNet]
+  set buffer [odb::dbInst_create [block] $capture_master clkbuf_capture_lane$lane]
+  set capture_net [odb::dbNet_create [block] clknet_capture_lane$lane]
+  $capture_net setSigType CLOCK
+  [$buffer findITerm A] connect $strobe_net
+  [$buffer findITerm Y] connect $capture_net
+  set x 0
+  set y 0
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $capture_net
+    incr x [lindex [$flop getLocation] 0]
+    incr y [lindex [$flop getLocation] 1]
+  }
+  $buffer setLocation [expr {$x / 10 + 3400}] [expr {$y / 10}]
+  $buffer setPlacementStatus PLACED
+  puts "lane $lane: [llength $flops] capture flops on [$buffer getName] from [$strobe_net getName]"
+}
+
+# Replay SRAM clocks onto the nearest register leaf of the front tree
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_nets_below {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    set driver ""
+    set flops 0
+    foreach iterm [$current getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match SDF* [$master getName]]} {
+        incr flops
+      } elseif {[string match BUF* [$master getName]]} {
+        set below [[[$iterm getInst] findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend nets $below
+        }
+      }
+    }
+    if {$driver ne "" && $flops > 0} {
+      lappend leaves [list $current $driver]
+    }
+  }
+  return $leaves
+}
+
+# Net below a root gate, found by its driver, since latency balancing can
+# leave the gate's original net further down
+proc gate_net {gate} {
+  set inst [[block] findInst u_gate_$gate.u_icg]
+  if {$inst eq "NULL"} {
+    error "root gate u_gate_$gate.u_icg not found"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+proc port_net {port} {
+  return [[[block] findBTerm $port] getNet]
+}
+
+set front_net [gate_net front]
+set front_leaves [leaf_nets_below $front_net]
+if {[llength $front_leaves] == 0} {
+  error "no register leaf below core_clk_front"
+}
+foreach iterm $sram_clock_pins {
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $front_leaves {
+    lassign $leaf net driver
+    lassign [iterm_centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+}
+
+file mkdir $level_dir/$step
+write_db $level_dir/$step/tree.odb
+
+# Padding to the stage block
+# Every top register should see the rising edge when the block's own
+# registers do: the arrival at the block pin plus the block's insertion from
+# its slow view. Each root branch of the top gets a chain of buffers right
+# after its driver until its mean arrival is within half a buffer of that.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set channel [open $stage_views/grenadier_stage_ss.lib r]
+set stage_lib [read $channel]
+close $channel
+if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $stage_lib -> stage_insertion]} {
+  error "no max_clock_tree_path in the stage's slow view"
+}
+set stage_pins {}
+foreach stage [instances_of grenadier_stage] {
+  lappend stage_pins [get_pins [$stage getName]/core_clk]
+}
+set stage_pin_arrival [mean_arrival $stage_pins slow]
+set target [expr {$stage_pin_arrival + $stage_insertion}]
+puts [format "stage pin arrival %.1f ps, block insertion %.1f ps, target %.1f ps" $stage_pin_arrival $stage_insertion $target]
+
+set pad_master BUFx4_ASAP7_75t_L
+
+# Input pins on a net, root gate clock pins left out
+proc branch_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend loads $pin
+  }
+  return $loads
+}
+
+# Chain of pad buffers ahead of some loads of a net, grown at the driver's
+# end until the mean arrival at the registers below is within half a buffer
+# of the target
+proc pad_loads {name net loads pins target} {
+  set mean [mean_arrival $pins slow]
+  set start $mean
+  set added 0
+  set step 12.0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set location [list [microns $x] [expr {[microns $y] - 2.0}]]
+  while {$target - $mean > $step && $added < 16} {
+    set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::pad_master -load_pins $loads -location $location \
+      -buffer_name clkpad_${name}_$added -net_name clknet_pad_${name}_$added]]
+    [[$pad findITerm Y] getNet] setSigType CLOCK
+    set loads [get_pins [$pad getName]/A]
+    incr added
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins slow]
+  }
+  puts [format "%-12s %5d registers  mean %.1f ps before, %.1f ps after %d pad buffers (target %.1f)" \
+    $name [llength $pins] $start $mean $added $target]
+}
+
+proc pad_branch {name net target} {
+  pad_loads $name $net [branch_loads $net] [sinks_below $net] $target
+}
+
+# Nets of the core trunk, from the port down to the root gates
+proc trunk_nets {} {
+  set trunk {}
+  foreach gate [instances_of ICG*] {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL" && [lsearch -exact $trunk $net] < 0} {
+      lappend trunk $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $trunk
+}
+
+pad_branch front [gate_net front] $target
+pad_branch back [gate_net back] $target
+
+# The always-on registers hang off the trunk beside the gates: each group of
+# trunk loads that leads to no gate gets its own chain.
+set trunk [trunk_nets]
+set group 0
+foreach net $trunk {
+  set loads {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend loads [clock_pin_of $iterm]
+      lappend pins [clock_pin_of $iterm]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [lsearch -exact $trunk $output] >= 0} {
+        continue
+      }
+      lappend loads [get_pins [$inst getName]/A]
+      lappend pins {*}[sinks_below $output]
+    }
+  }
+  if {[llength $pins] > 0} {
+    pad_loads always_on_$group $net $loads $pins $target
+    incr group
+  }
+}
+
+# The control registers meet the core registers over the 2:1 paths
+pad_branch control [port_net ctrl_clk] $target
+detailed_placement
+
+# Post-tree constraints
+# Port budgets count from the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_report {title} {
+  set text "$title\n"
+  set core_pins {}
+  foreach {label net} [list always_on [port_net core_clk] front [gate_net front] back [gate_net back]] {
+    set pins [sinks_below $net]
+    append text [arrival_summary $label $pins]
+    lappend core_pins {*}$pins
+  }
+  append text [arrival_summary core_top_all $core_pins]
+  append text [arrival_summary replay_srams [get_pins -of_objects [get_cells [lmap inst [instances_of fakeram_256x64] {$inst getName}]] -filter "name == clk"]]
+  append text [arrival_summary stage_pin [get_pins [lmap inst [instances_of grenadier_stage] {string cat [$inst getName] /core_clk}]]]
+  append text [arrival_summary ctrl_clk [sinks_below [port_net ctrl_clk]]]
+  foreach lane {0 1 2} {
+    append text [arrival_summary lane${lane}_capture [sinks_below [[block] findNet clknet_capture_lane$lane]]]
+    append text [arrival_summary lane${lane}_strobe [sinks_below [port_net lane${lane}_strobe]]]
+  }
+  return $text
+}
+write_report cts_clock.txt [tree_report "clock arrivals, rising edge, placement parasitics, clock wires on M5"]
+
+# Timing repair at both corners
+set_dont_use $repair_dont_use
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
+# SI pins are timed only while scan_en is not constant
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_report cts_timing.txt [timing_summary "after the tree and repair, placement parasitics"]
+
+save_step
