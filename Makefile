@@ -68,11 +68,16 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STAGE_LEFS := $(KIT_LEFS)
-TOP_LEFS := $(KIT_LEFS) $(STAGE_ABSTRACT).lef
+# The top reads the stage through the placed block's abstract until the stage is routed; the back-end run
+# of the top passes the routed views: TOP_STAGE_LEF=$(STAGE_DIR)/views/grenadier_stage.lef
+# TOP_STAGE_LIB=$(STAGE_DIR)/views/grenadier_stage_ss.lib
+TOP_STAGE_LEF ?= $(STAGE_ABSTRACT).lef
+TOP_STAGE_LIB ?= $(STAGE_ABSTRACT).lib
+TOP_LEFS := $(KIT_LEFS) $(TOP_STAGE_LEF)
 TOP_ENV = $(COMMON_ENV) DESIGN=grenadier LEVEL_DIR=$(TOP_DIR) \
   SETTINGS=$(CURDIR)/$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) \
   NETLIST=$(TOP_DIR)/synth/1_2_yosys.v \
-  EXTRA_LEF=$(STAGE_ABSTRACT).lef EXTRA_LIBERTY=$(STAGE_ABSTRACT).lib \
+  EXTRA_LEF=$(TOP_STAGE_LEF) EXTRA_LIBERTY=$(TOP_STAGE_LIB) \
   STAGE_UTILIZATION=$(STAGE_DIR)/reports/utilization.txt
 
 # $(1) level prefix, $(2) step, $(3) step before, $(4) script, $(5) more inputs
@@ -95,7 +100,7 @@ $(eval $(call step,STAGE,stitch,dplace,flow/scan_stitch.tcl))
 $(eval $(call step,STAGE,scan_repair,stitch,flow/scan_repair.tcl))
 $(eval $(call step,STAGE,scan_place,scan_repair,flow/detail_place.tcl))
 
-$(eval $(call step,TOP,floorplan,,flow/top/floorplan.tcl,$(TOP_DIR)/synth/1_2_yosys.v $(TOP_SDC) $(STAGE_ABSTRACT).lef))
+$(eval $(call step,TOP,floorplan,,flow/top/floorplan.tcl,$(TOP_DIR)/synth/1_2_yosys.v $(TOP_SDC) $(TOP_STAGE_LEF)))
 $(eval $(call step,TOP,macros,floorplan,flow/top/macros.tcl))
 $(eval $(call step,TOP,pins,macros,flow/top/pins.tcl))
 $(eval $(call step,TOP,taps,pins,flow/tapcell.tcl))

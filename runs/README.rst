@@ -89,3 +89,23 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 7,169
      - :doc:`r05_stage_routed`
+   * - r06
+     - stage
+     - grid at half the strap pitch, routed, sign-off
+     - +14.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 7,167
+     - :doc:`r06_stage_grid`
+   * - r07
+     - top, one stage
+     - routed, GDS, first sign-off
+     - -35.7
+     - -305
+     - -229 (shift, SS)
+     - 0
+     - 0
+     - 1,633
+     - :doc:`r07_top_routed`

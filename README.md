@@ -13,8 +13,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 and the review findings with their fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records
 are in [runs/](runs/README.rst).
 
-**Status: not signed off.** The design is placed at both levels at 1.125 GHz. Clock trees, routing, GDS and the full
-sign-off run have not been done yet, and every check that needs them stands open in `signoff/pending`.
+**Status: not signed off.** Both levels are placed, routed and streamed to GDS at 1.125 GHz. The stage block
+`grenadier_stage` passes every check of its sign-off run but the record (run r06). The top level `grenadier` has had
+a first sign-off run (r07): routing, DRC and LVS are clean, and timing, clocks, gate-level simulation and the scan
+lockup latches are open. Every miss stands with its figure in `signoff/pending`, and the project's own figures that
+miss stand there under keys without a colon.
 
 ## Targets and results
 
@@ -29,12 +32,19 @@ sign-off run have not been done yet, and every check that needs them stands open
 | Utilization of the top's core, all levels | 54% | 54.3% (die 204.12 x 103.14 um) | run r04, commit 3916765 |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% | `signoff run --only coverage`, commit e233568 |
 | SLVT share of cells | 25% | 0% | run r04, commit 3916765 |
-| Setup and hold at SS and FF after routing | no violation | not run | |
-| Core skew / insertion | 80 ps / 350 ps | not run (no clock tree yet) | |
-| Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | not run | |
-| Idle power | 15% of full load | not run | |
-| Static IR drop, stage / top | 0.5% / 1.5% | not run | |
-| DRC, LVS | clean | not run | |
+| Stage: setup / hold, routed, sign-off | 0 ps | +14.1 ps (func, SS) / +6.4 ps (func, FF) | run r06, commit c0cc014 |
+| Stage: static IR drop | 0.5% | 0.33% | run r06, commit c0cc014 |
+| Stage: core insertion / skew in the block | 200 ps (block budget) | 194 ps mean at SS / 15 ps | run r06, commit c0cc014 |
+| Stage: router violations, DRC, LVS | clean | 0, clean, clean | run r06, commit c0cc014 |
+| Top: setup / hold, routed, sign-off | 0 ps | -35.7 ps (func, SS) / -229 ps (shift, SS) | run r07, commit c0cc014 |
+| Top: core skew / insertion | 80 ps / 350 ps | 425 ps over the top's registers / 401 ps at the back gate's leaves | run r07, commit c0cc014 |
+| Top: strobe insertion / strobe-to-data spread | 150 ps / 25 ps | 127 ps / 8, 25, 35 ps per lane | run r07, `scripts/strobe_spread` |
+| Top: router violations, DRC, LVS | clean | 0, clean, clean | run r07, commit c0cc014 |
+| Idle power | 15% of full load | not measured on the final netlists (their bench runs fail at a register read); 1.1% on the placed netlists | `scripts/idle_ratio` |
+| Top: static IR drop | 1.5% | no figure (no power on the failing netlist) | run r07 |
+
+Figures from the stage's sign-off rest on the register files' abstract views (typical-only timing, power only as
+stated), so they are estimates for the macros.
 
 ## Layout of the repository
 
@@ -64,6 +74,9 @@ what a package manager can bring.
 | `make ci` | the test command: sign-off gates for the RTL and bench with mutants, the vector check, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `make stage-cts stage-route stage-eco stage-final stage-views stage-signoff` | the stage block from placement to GDS, its views and its sign-off run |
+| `make top-signoff TOP_STAGE_LEF=$PWD/build/grenadier_stage/views/grenadier_stage.lef TOP_STAGE_LIB=$PWD/build/grenadier_stage/views/grenadier_stage_ss.lib` | the top from synthesis to GDS and its sign-off run, against the stage's routed views |
+| `make figures` | the project's own figures (`scripts/`): SLVT share, utilization, clock skew, strobe spread, idle ratio, flat timing |
 | `python3 model/make_vectors.py` | writes the bench vectors |
 | `tests/unit/run_*.sh`, `tests/scan/run.sh`, `tests/xcheck/run.sh` | unit benches and the project's own checks |
 
