@@ -455,6 +455,11 @@ The static drop limit of 2% per rail is shared: 0.5% inside a stage block and 1.
 at 1.5 mW per two-port and 2 mW per single-port macro. The top's M8 and M9 straps are sized from an early drop run at
 the estimated full-load power of about 40 mW.
 
+The stage block alone draws 62.7 mW on the workload, more than the plan's estimate for the whole design, so its grid
+is denser than the first one drawn: M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch, and M5 straps every 1.08 um
+over each register file, whose 19 thin M4 supply rails would otherwise meet a strap only once or twice. It drops
+0.33% (run r06), against 1.18% with straps at 5.4 um.
+
 Test
 ----
 
