@@ -33,5 +33,11 @@ From the run::
 
     SIGNOFF FAIL grenadier_stage (not signed off): 26 passed; failed: ir; open: record
 
-``ir`` failed only because its pending row had become stale; the row was removed. The record run that followed is
-below.
+``ir`` failed only because its pending row had become stale; the row was removed. A run with ``--record`` wrote the
+figures to ``runs/signoff.csv`` (its ``record`` item then failed only on its own stale pending row, which was removed),
+and the next whole run passed (``runs/excerpts/grenadier_stage_signoff_r06.txt``)::
+
+    SIGNOFF PASS grenadier_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The register files have abstract views with typical-only timing and no power of their own beyond the 1.5 mW each
+that the specification assigns, so the timing and drop figures at their pins are estimates.

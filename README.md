@@ -13,8 +13,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 and the review findings with their fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records
 are in [runs/](runs/README.rst).
 
-**Status: not signed off.** Both levels are placed, routed and streamed to GDS at 1.125 GHz. The stage block
-`grenadier_stage` passes every check of its sign-off run but the record (run r06). The top level `grenadier` has had
+**Status: the top level is not signed off.** Both levels are placed, routed and streamed to GDS at 1.125 GHz. The stage block
+`grenadier_stage` is signed off: `signoff run signoff/grenadier_stage.toml` gives SIGNOFF PASS (run r06, scripts of
+commit c0cc014). The top level `grenadier` has had
 a first sign-off run (r07): routing, DRC and LVS are clean, and timing, clocks, gate-level simulation and the scan
 lockup latches are open. Every miss stands with its figure in `signoff/pending`, and the project's own figures that
 miss stand there under keys without a colon.
