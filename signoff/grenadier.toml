@@ -6,8 +6,8 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/grenadier/synth/1_2_yosys.v"
-odb = "build/grenadier/final/6_final.odb"
-gds = "build/grenadier/final/6_final.gds"
+odb = "build/grenadier/final/final.odb"
+gds = "build/grenadier/final/final.gds"
 
 # Modes
 
@@ -35,9 +35,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "grenadier_stage"
-lef = "build/grenadier_stage/abstract/grenadier_stage.lef"
-gds = "build/grenadier_stage/final/6_final.gds"
-lib = { slow = "build/grenadier_stage/abstract/grenadier_stage_ss.lib", typical = "build/grenadier_stage/abstract/grenadier_stage_tt.lib", fast = "build/grenadier_stage/abstract/grenadier_stage_ff.lib" }
+lef = "build/grenadier_stage/views/grenadier_stage.lef"
+gds = "build/grenadier_stage/final/final.gds"
+lib = { slow = "build/grenadier_stage/views/grenadier_stage_ss.lib", typical = "build/grenadier_stage/views/grenadier_stage_tt.lib", fast = "build/grenadier_stage/views/grenadier_stage_ff.lib" }
 
 # Scan
 
