@@ -42,36 +42,38 @@ module grenadier_tb;
   localparam int READY_SEVEN_IN_EIGHT = 2;
 
   // Pins
+  // Inputs written only from class methods are public to Verilator. Its DFG pass otherwise evaluates gates fed only by
+  // such inputs once at start-up, and in a netlist the read decode of s_axil_araddr is such a gate (Verilator 5.046).
   logic        core_clk = 1'b0;
   logic        ctrl_clk = 1'b0;
-  logic        core_rst_n = 1'b1;
-  logic        ctrl_rst_n = 1'b1;
+  logic        core_rst_n /*verilator public_flat_rw*/ = 1'b1;
+  logic        ctrl_rst_n /*verilator public_flat_rw*/ = 1'b1;
   logic [2:0]  lane_strobe = 3'b000;
-  logic [2:0]  lane_start = 3'b000;
-  logic [3:0]  lane_data [3];
+  logic [2:0]  lane_start /*verilator public_flat_rw*/ = 3'b000;
+  logic [3:0]  lane_data [3] /*verilator public_flat_rw*/;
   wire  [15:0] m_axis_tdata;
   wire         m_axis_tvalid;
   wire         m_axis_tlast;
-  logic        m_axis_tready = 1'b1;
-  logic [7:0]  s_axil_awaddr = 8'h00;
-  logic        s_axil_awvalid = 1'b0;
+  logic        m_axis_tready /*verilator public_flat_rw*/ = 1'b1;
+  logic [7:0]  s_axil_awaddr /*verilator public_flat_rw*/ = 8'h00;
+  logic        s_axil_awvalid /*verilator public_flat_rw*/ = 1'b0;
   wire         s_axil_awready;
-  logic [31:0] s_axil_wdata = 32'h0;
-  logic [3:0]  s_axil_wstrb = 4'h0;
-  logic        s_axil_wvalid = 1'b0;
+  logic [31:0] s_axil_wdata /*verilator public_flat_rw*/ = 32'h0;
+  logic [3:0]  s_axil_wstrb /*verilator public_flat_rw*/ = 4'h0;
+  logic        s_axil_wvalid /*verilator public_flat_rw*/ = 1'b0;
   wire         s_axil_wready;
   wire  [1:0]  s_axil_bresp;
   wire         s_axil_bvalid;
-  logic        s_axil_bready = 1'b0;
-  logic [7:0]  s_axil_araddr = 8'h00;
-  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_bready /*verilator public_flat_rw*/ = 1'b0;
+  logic [7:0]  s_axil_araddr /*verilator public_flat_rw*/ = 8'h00;
+  logic        s_axil_arvalid /*verilator public_flat_rw*/ = 1'b0;
   wire         s_axil_arready;
   wire  [31:0] s_axil_rdata;
   wire  [1:0]  s_axil_rresp;
   wire         s_axil_rvalid;
-  logic        s_axil_rready = 1'b0;
-  logic        scan_en = 1'b0;
-  logic [15:0] scan_in = 16'h0;
+  logic        s_axil_rready /*verilator public_flat_rw*/ = 1'b0;
+  logic        scan_en /*verilator public_flat_rw*/ = 1'b0;
+  logic [15:0] scan_in /*verilator public_flat_rw*/ = 16'h0;
   wire  [15:0] scan_out;
 
   grenadier dut (
