@@ -15,9 +15,11 @@ if {[catch {
   if {[llength $registers] == 0} {
     error "no register on core_clk"
   }
+  set listing [open $::env(ARRIVALS) w]
   foreach pin $registers {
     set insertion [late_arrival $pin rise]
     set name [get_full_name $pin]
+    puts $listing [format "%s %.2f" $name $insertion]
     dict lappend groups all $insertion
     set level top
     foreach path $::env(BLOCK_PATHS) {
@@ -27,6 +29,7 @@ if {[catch {
     }
     dict lappend groups $level $insertion
   }
+  close $listing
 
   dict for {group values} $groups {
     if {[llength $values] == 0} {

@@ -1,6 +1,7 @@
 """Levels, parasitics and sta sessions shared by the flat timing scripts."""
 
 import concurrent.futures
+import hashlib
 import os
 import subprocess
 import sys
@@ -19,17 +20,25 @@ def fail(message):
     sys.exit(2)
 
 
+def fresh(output, *sources):
+    return os.path.isfile(output) and all(os.path.getmtime(output) > os.path.getmtime(source) for source in sources)
+
+
 def placed_views(database, sdc, work):
     """Netlist and placement-estimated SPEF written from a database."""
     name = os.path.splitext(os.path.basename(database))[0]
     level = os.path.basename(os.path.dirname(os.path.dirname(os.path.abspath(database))))
     prefix = os.path.join(work, "views", f"{level}_{name}")
     os.makedirs(os.path.dirname(prefix), exist_ok=True)
-    fresh = all(os.path.isfile(prefix + suffix) and os.path.getmtime(prefix + suffix) > os.path.getmtime(database)
-                for suffix in (".v", ".spef"))
-    if fresh:
+    sources = (database, sdc, os.path.join(HERE, "placed_views.tcl"), os.path.abspath(__file__))
+    if fresh(prefix + ".v", *sources) and fresh(prefix + ".spef", *sources):
         return prefix + ".v", prefix + ".spef"
-    environment = dict(os.environ, DATABASE=database, SDC=sdc, OUT=prefix)
+
+    # The estimate skips the nets of ideal clocks, which would leave every clock tree without wires.
+    views_sdc = prefix + ".sdc"
+    with open(views_sdc, "w") as file:
+        file.write(f"source {{{os.path.abspath(sdc)}}}\nset_propagated_clock [all_clocks]\n")
+    environment = dict(os.environ, DATABASE=database, SDC=views_sdc, OUT=prefix)
     with open(prefix + ".log", "w") as log:
         try:
             result = subprocess.run(
@@ -60,6 +69,179 @@ def level_files(design, spef, sdc, work, corner):
     if not os.path.isfile(spef):
         raise CannotRun(f"{spef} not found")
     return design, spef, f"parasitics from {spef}"
+
+
+UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_spef(path, wanted):
+    """Ports and the nets chosen by wanted(name, connections) of a SPEF file, names unmapped, in pF and ohm."""
+    names = {}
+    ports = {}
+    scales = {}
+    nets = []
+
+    def unmapped(token):
+        if token.startswith("*"):
+            head, colon, tail = token[1:].partition(":")
+            if head.isdigit():
+                if head not in names:
+                    raise CannotRun(f"{path}: no name for {token}")
+                return names[head] + colon + tail
+        return token
+
+    section = None
+    net = None
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            try:
+                if net is None:
+                    if key in ("*C_UNIT", "*R_UNIT"):
+                        scales[key] = float(words[1]) * UNITS[words[2].upper()]
+                    elif key in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+                        section = key
+                    elif key == "*D_NET":
+                        net = {"name": unmapped(words[1]), "total": float(words[2]), "connections": [], "lines": []}
+                        section = None
+                    elif section == "*NAME_MAP":
+                        names[key[1:]] = words[1]
+                    elif section == "*PORTS":
+                        ports[unmapped(key)] = words[1]
+                elif key in ("*CONN", "*CAP", "*RES", "*INDUC"):
+                    section = key
+                elif key == "*END":
+                    if wanted(net["name"], net["connections"]):
+                        capacitance = scales["*C_UNIT"]
+                        resistance = scales["*R_UNIT"]
+                        net["total"] *= capacitance
+                        net["lines"] = [(kind, [unmapped(word) for word in words[1:-1]],
+                                         float(words[-1]) * (capacitance if kind == "*CAP" else resistance))
+                                        for kind, words in net["lines"]]
+                        nets.append(net)
+                    net = None
+                elif section == "*CONN":
+                    if key in ("*P", "*I"):
+                        net["connections"].append((key, unmapped(words[1]), words[2]))
+                elif section in ("*CAP", "*RES"):
+                    net["lines"].append((section, words))
+            except (IndexError, KeyError, ValueError) as error:
+                raise CannotRun(f"{path} line {number}: cannot read '{line.strip()}' ({error})")
+    if net is not None or len(scales) != 2:
+        raise CannotRun(f"{path}: truncated or without units")
+    return ports, nets
+
+
+def boundary_spef(top_spef, stage_spef, block_path, output):
+    """One SPEF of the nets that cross the block boundary, top and block wires joined at the block pins.
+
+    sta keeps one parasitic network per flat net and the last file read wins, so each such net would
+    otherwise carry only the top's wires and lose the loads and wires inside the block."""
+    if fresh(output, top_spef, stage_spef, os.path.abspath(__file__)):
+        return output
+
+    def block_pin(name):
+        instance, _, pin = name.rpartition(":")
+        return plain(pin) if plain(instance) == block_path else None
+
+    top_ports, top_nets = read_spef(
+        top_spef, lambda name, connections: any(kind == "*I" and block_pin(pin) for kind, pin, _ in connections))
+    _, stage_nets = read_spef(stage_spef, lambda name, connections: any(kind == "*P" for kind, _, _ in connections))
+    by_port = {}
+    for net in stage_nets:
+        for kind, port, _ in net["connections"]:
+            if kind == "*P":
+                by_port[plain(port)] = net
+
+    def internal(name, node):
+        head, _, tail = node.rpartition(":")
+        return tail.isdigit() and head == name
+
+    merged = []
+    joined = {}
+    for net in top_nets:
+        name = net["name"]
+        pins = [block_pin(pin) for kind, pin, _ in net["connections"] if kind == "*I" and block_pin(pin)]
+        junctions = {pin: f"{name}:{900000 + index}" for index, pin in enumerate(pins)}
+        top_pins = {pin for _, pin, _ in net["connections"]}
+        connections = [(kind, pin, direction) for kind, pin, direction in net["connections"]
+                       if not (kind == "*I" and block_pin(pin))]
+
+        def top_node(node, junctions=junctions, top_pins=top_pins, name=name):
+            if block_pin(node):
+                return junctions.get(block_pin(node))
+            return node if internal(name, node) or node in top_pins else None
+        parts = [(net, top_node)]
+        for index, pin in enumerate(pins, 1):
+            inner = by_port.get(pin)
+            if inner is None:
+                continue
+            if id(inner) in joined and joined[id(inner)] != name:
+                raise CannotRun(f"{stage_spef}: net {inner['name']} joins {joined[id(inner)]} and {name}")
+            joined[id(inner)] = name
+            ports = {plain(port): junctions.get(plain(port)) for kind, port, _ in inner["connections"] if kind == "*P"}
+            if None in ports.values():
+                raise CannotRun(f"{stage_spef}: net {inner['name']} reaches block pins that {name} does not")
+            inner_pins = {pin for kind, pin, _ in inner["connections"] if kind == "*I"}
+            connections += [(kind, f"{block_path}/{pin}", direction)
+                            for kind, pin, direction in inner["connections"] if kind == "*I"]
+
+            def block_node(node, inner=inner, ports=ports, inner_pins=inner_pins, offset=index * 1000000, name=name):
+                if plain(node) in ports:
+                    return ports[plain(node)]
+                if internal(inner["name"], node):
+                    if int(node.rpartition(":")[2]) >= 900000:
+                        raise CannotRun(f"{stage_spef}: node {node} out of range")
+                    return f"{name}:{offset + int(node.rpartition(':')[2])}"
+                if node in inner_pins:
+                    return f"{block_path}/{node}"
+                return None
+            parts.append((inner, block_node))
+
+        capacitors = []
+        resistors = []
+        total = 0.0
+        for part, renamed in parts:
+            total += part["total"]
+            for kind, nodes, value in part["lines"]:
+                own = [renamed(node) for node in nodes]
+                if kind == "*RES":
+                    if None in own or len(own) != 2:
+                        raise CannotRun(f"resistor {nodes} of {part['name']} leaves its net")
+                    resistors.append((own[0], own[1], value))
+                else:
+                    # A coupling capacitor goes to ground on this net's side, as sta does without -keep_coupling_caps
+                    own = [node for node in own if node is not None]
+                    if not own:
+                        raise CannotRun(f"capacitor {nodes} of {part['name']} is not on its net")
+                    capacitors.append((own[0], value))
+        merged.append((name, total, connections, capacitors, resistors))
+
+    ports = sorted({pin for _, _, connections, _, _ in merged for kind, pin, _ in connections if kind == "*P"})
+    temporary = output + ".part"
+    with open(temporary, "w") as file:
+        file.write('*SPEF "ieee 1481-1999"\n*DESIGN "grenadier"\n*DATE ""\n*VENDOR ""\n*PROGRAM "scripts/flat.py"\n'
+                   '*VERSION ""\n*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n'
+                   "*BUS_DELIMITER []\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n")
+        if ports:
+            file.write("*PORTS\n" + "".join(f"{port} {top_ports.get(port, 'B')}\n" for port in ports) + "\n")
+        for name, total, connections, capacitors, resistors in merged:
+            file.write(f"*D_NET {name} {total:.6g}\n*CONN\n")
+            file.write("".join(f"{kind} {pin} {direction}\n" for kind, pin, direction in connections))
+            file.write("*CAP\n" + "".join(f"{index} {node} {value:.6g}\n"
+                                          for index, (node, value) in enumerate(capacitors, 1)))
+            file.write("*RES\n" + "".join(f"{index} {first} {second} {value:.6g}\n"
+                                          for index, (first, second, value) in enumerate(resistors, 1)))
+            file.write("*END\n\n")
+    os.replace(temporary, output)
+    return output
 
 
 def session(tcl, environment, log, limit=1800):
@@ -100,6 +282,13 @@ def flat_environment(top, stage, sdc, work, corner, block_path="u_stage1", notes
             spef += [path, parasitics]
         if notes is not None and note not in notes:
             notes.append(note)
+
+    # Nets across the block boundary
+    if len(spef) == 4:
+        key = hashlib.sha1("\n".join([spef[1], spef[3], block_path]).encode()).hexdigest()[:12]
+        output = os.path.join(work, "boundary", f"{corner}_{key}.spef")
+        os.makedirs(os.path.dirname(output), exist_ok=True)
+        spef += [".", boundary_spef(spef[3], spef[1], block_path, output)]
     environment = {"CORNER": corner, "NETLISTS": " ".join(netlists), "SPEF": " ".join(spef),
                    "BLOCK_PATHS": "" if stage is None else block_path}
     if sdc:

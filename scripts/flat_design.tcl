@@ -26,10 +26,51 @@ proc load_flat_design {} {
     if {[info exists ::env(SIGNOFF_MODE)]} {
       set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
     }
+    # Port budgets count from the mean register arrival once there is a tree, as in sign-off
+    if {![info exists ::env(IDEAL_CLOCKS)]} {
+      set ::clock_tree_built 1
+    }
     read_sdc $::env(SDC)
     if {![info exists ::env(IDEAL_CLOCKS)]} {
       set_propagated_clock [all_clocks]
     }
+  }
+
+  if {[llength $::env(SPEF)] / 2 >= [llength $::env(NETLISTS)]} {
+    check_parasitics
+  }
+}
+
+# Nets with loads but no wires
+# Such a net times as bare pin loads, which hides the tree delay of a clock net whose parasitics went missing.
+proc check_parasitics {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $text \
+      -> count unannotated partial partly]} {
+    error "no parasitic annotation report"
+  }
+  set bare {}
+  foreach name [split [string trim $unannotated] \n] {
+    set pin [sta::find_pin [string trim $name]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "unannotated driver [string trim $name] not found"
+    }
+    if {[$pin is_top_level_port]} {
+      set net [sta::find_net [get_full_name $pin]]
+    } else {
+      set net [$pin net]
+    }
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend bare [get_full_name $pin]
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "[llength $bare] drivers with loads have no parasitics, for example [lrange $bare 0 2]"
+  }
+  if {$partial > 0} {
+    error "$partial drivers miss some loads in their parasitics, the first [lindex $partly 0]"
   }
 }
 
