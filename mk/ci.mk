@@ -6,7 +6,7 @@ CI_TOP_SYNTH ?= build/grenadier/synth/1_2_yosys.v
 
 .PHONY: ci
 ci:
-	$(SIGNOFF) run signoff/grenadier.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/grenadier.toml --only lock,design,bench,coverage,mutants
 	python3 model/check_vectors.py
 	$(MAKE) stage-place
 	$(SIGNOFF) run signoff/grenadier_stage.toml --early $(CI_STAGE_PLACED)
