@@ -164,3 +164,4 @@ include mk/ci.mk
 include mk/figures.mk
 include mk/backend.mk
 include mk/backend_top.mk
+include mk/signoff.mk

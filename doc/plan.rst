@@ -418,7 +418,9 @@ all levels and the ten macros fill 54% of the core.
   rectangle, long in x, so that its data flows west to east and it fits the 2:1 die.
 - The north channel holds the control logic under the AXI4-Lite pins and the core clock root with its gate cluster
   at the die centre.
-- The east strip holds the output unit and the stream pins.
+- The east strip holds the output unit and the stream pins. The pins sit level with the stage block's output pins,
+  so that the output unit packs into the north-east corner between them, close to its root gate, and its clock
+  leaves stay short. Spread down the 4 um strip, the unit once had leaf wires of 240 um and 150 ps of clock spread.
 
 Inside ``grenadier_stage`` the FFT's two SRAMs stand at the west edge with their pins facing east, the IFFT's two at
 the east edge with their pins facing west, and each butterfly sits against its SRAM's pin edge. The mask is in the
@@ -466,3 +468,15 @@ Test
 Full scan uses 16 chains balanced within 5%. Each stage block has 16 chains on its own scan ports, and the top
 stitches its own flops into 16 segments and chains segment N and stage 1 chain N to ``scan_out[N]``.
 A chain that changes clock tree passes a lockup latch. The reset synchronizers are the only flops outside the chains.
+
+The lockup latch is clocked from the launching side, so it is placed beside the launching flop. Each top segment
+ends on the clock branch with the most flops near the stage's ``scan_in`` pins (the front branch), so that the latch
+into the block hangs on a leaf beside those pins, and no lane or far branch is carried into a block. Lane flops open
+their segments, since they include falling-edge capture flops.
+
+In shift mode every clock pin runs on the scan clock, so each lane's Gray write pointer and reset status reach their
+core synchronizers as same-clock paths, with the strobe trees about 200 ps ahead of the core tree. These D inputs are
+not selected while ``scan_en`` is 1, but sign-off times them, and the functional repair cannot see them, since they
+are asynchronous in func. The flow gives each one delay cells beside its synchronizer after the clock tree, until
+its shift hold slack reaches 15 ps at both corners. In func the same paths keep their one-period bound with more
+than 500 ps to spare.

@@ -6,6 +6,7 @@ open_previous_step
 set chain_count 16
 set balance_limit 0.05
 set synchronizer_first_stage_pattern {*first_stage*}
+set entry_radius 40000
 
 # Output pin of the cell that drives a net, or empty
 proc net_driver {net} {
@@ -320,6 +321,50 @@ set groups [dict create]
 foreach unit $units {
   dict lappend groups [domain_name [dict get $domain_of [lindex $unit 0]]] $unit
 }
+
+# Branch that enters the blocks
+# Where the blocks' own branch has no flops at this level, every chain ends
+# on the rising-edge branch with the most flops near the blocks' scan_in
+# pins. The lockup latch at each block pin then hangs on a leaf of that
+# branch beside it, and no chain carries a lane or far branch into a block.
+set entry_branch ""
+if {[dict size $block_domain] > 0 && ![dict exists $groups $last_branch]} {
+  set pin_x 0
+  set pin_y 0
+  set pin_count 0
+  foreach chain [dict keys $chain_ends] {
+    foreach inst [dict get $chain_ends $chain blocks] {
+      set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
+      incr pin_x [$box xMin]
+      incr pin_y [$box yMin]
+      incr pin_count
+    }
+  }
+  set pin_x [expr {$pin_x / $pin_count}]
+  set pin_y [expr {$pin_y / $pin_count}]
+  set best_count -1
+  dict for {key members} $groups {
+    if {[lindex $key end] eq "fall"} {
+      continue
+    }
+    set near 0
+    foreach unit $members {
+      lassign [[lindex $unit 0] getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) < $entry_radius} {
+        incr near
+      }
+    }
+    if {$near > $best_count} {
+      set best_count $near
+      set entry_branch $key
+    }
+  }
+  if {$entry_branch eq ""} {
+    error "no rising-edge branch to enter the blocks"
+  }
+  set last_branch $entry_branch
+  puts "branch entering the blocks: $entry_branch, $best_count flops within [microns $entry_radius] um of their scan_in pins"
+}
 set group_keys {}
 dict for {key members} $groups {
   set x_sum 0
@@ -380,15 +425,59 @@ foreach chain [dict keys $chain_ends] {
 set position 0
 set pieces [dict create]
 set chain_order [lsort -index 1 -integer $chain_order]
-foreach entry $chain_order {
-  set chain [lindex $entry 0]
-  set flops {}
-  while {$position < [llength $path] &&
-         ([llength $flops] < [dict get $level_length $chain] || $entry eq [lindex $chain_order end])} {
-    lappend flops {*}[lindex $path $position]
-    incr position
+if {$entry_branch eq ""} {
+  foreach entry $chain_order {
+    set chain [lindex $entry 0]
+    set flops {}
+    while {$position < [llength $path] &&
+           ([llength $flops] < [dict get $level_length $chain] || $entry eq [lindex $chain_order end])} {
+      lappend flops {*}[lindex $path $position]
+      incr position
+    }
+    dict set pieces $chain $flops
   }
-  dict set pieces $chain $flops
+} else {
+  # Each chain takes its share of the entry branch as its tail, after a
+  # head from the other branches in path order.
+  set heads {}
+  set tails {}
+  foreach unit $path {
+    if {[domain_name [dict get $domain_of [lindex $unit 0]]] eq $entry_branch} {
+      lappend tails $unit
+    } else {
+      lappend heads $unit
+    }
+  }
+  set tail_flops 0
+  foreach unit $tails {
+    incr tail_flops [llength $unit]
+  }
+  set level_total 0
+  dict for {chain length} $level_length {
+    incr level_total $length
+  }
+  set head_position 0
+  set tail_position 0
+  foreach entry $chain_order {
+    set chain [lindex $entry 0]
+    set last_chain [expr {$entry eq [lindex $chain_order end]}]
+    set length [dict get $level_length $chain]
+    set share [expr {max(1, round(double($tail_flops) * $length / $level_total))}]
+    set head {}
+    set tail {}
+    while {$tail_position < [llength $tails] && ([llength $tail] < $share || $last_chain)} {
+      lappend tail {*}[lindex $tails $tail_position]
+      incr tail_position
+    }
+    while {$head_position < [llength $heads] && ([llength $head] + [llength $tail] < $length || $last_chain)} {
+      lappend head {*}[lindex $heads $head_position]
+      incr head_position
+    }
+    if {[llength $tail] == 0} {
+      error "chain $chain has no flop of the entry branch $entry_branch"
+    }
+    dict set pieces $chain [concat $head $tail]
+  }
 }
 
 # Flop whose output may not end a chain: one that already drives a port
@@ -460,14 +549,17 @@ foreach chain [dict keys $chain_ends] {
   set ends [dict get $chain_ends $chain]
   set net [dict get $ends start]
   set domain ""
+  set previous ""
   foreach inst [dict get $pieces $chain] {
     set next_domain [dict get $domain_of $inst]
     if {$domain ne "" && [domain_name $domain] ne [domain_name $next_domain]} {
-      set net [add_lockup $chain $domain $next_domain $net [$inst getLocation]]
+      # beside the launching flop, whose leaf clocks it
+      set net [add_lockup $chain $domain $next_domain $net [$previous getLocation]]
     }
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
     set domain $next_domain
+    set previous $inst
   }
 
   set blocks [dict get $ends blocks]

@@ -1,6 +1,11 @@
-# Abstract LEF, or the Liberty model of one corner, of the routed stage block
+# Abstract LEF, or the Liberty model of one corner, of a routed level
 
-source $::env(FLOW_DIR)/corners.tcl
+# The top's corners add the stage block's views
+if {[info exists ::env(VIEW_CORNERS)]} {
+  source $::env(FLOW_DIR)/$::env(VIEW_CORNERS)
+} else {
+  source $::env(FLOW_DIR)/corners.tcl
+}
 
 set view $::env(VIEW)
 set views_dir $level_dir/views

@@ -8,17 +8,35 @@ export STAGE_VIEWS
 export STAGE_GDS = $(STAGE_FINAL).gds
 TOP_CORNERS := flow/top/corners.tcl flow/corners.tcl
 
-.PHONY: top-cts top-global-route top-route top-final top-signoff
+.PHONY: top-cts top-shift-hold top-global-route top-route top-final top-views top-signoff
 
 $(eval $(call step,TOP,cts,scan_place,flow/top/cts.tcl,$(TOP_CORNERS) $(TOP_SDC)))
-$(eval $(call step,TOP,global_route,cts,flow/top/global_route.tcl,$(TOP_CORNERS)))
+# Delay cells on the lane synchronizer inputs, which only the shift constraints time
+$(eval $(call step,TOP,shift_hold,cts,flow/top/shift_hold.tcl,$(TOP_CORNERS) $(TOP_SDC)))
+$(TOP_DIR)/shift_hold/shift_hold.odb: private TOP_ENV += SDC_MODE=shift
+$(eval $(call step,TOP,global_route,shift_hold,flow/top/global_route.tcl,$(TOP_CORNERS)))
 $(eval $(call step,TOP,route,global_route,flow/top/route.tcl,$(TOP_CORNERS)))
 $(eval $(call step,TOP,final,route,flow/top/final.tcl))
 
 top-cts: $(TOP_DIR)/cts/cts.odb
+top-shift-hold: $(TOP_DIR)/shift_hold/shift_hold.odb
 top-global-route: $(TOP_DIR)/global_route/global_route.odb
 top-route: $(TOP_DIR)/route/route.odb
 top-final: $(TOP_DIR)/final/final.odb
+
+# Hand-off views of the top, one corner a session
+TOP_VIEWS := $(TOP_DIR)/views
+$(TOP_VIEWS)/grenadier.lef: $(TOP_DIR)/final/final.odb flow/views.tcl $(TOP_CORNERS)
+	@mkdir -p $(@D)
+	$(TOP_ENV) SDC_VIEWS=1 VIEW=abstract VIEW_CORNERS=top/corners.tcl STEP=views PREVIOUS_STEP=final \
+	  $(OPENROAD) -log $(@D)/abstract.log flow/views.tcl
+
+$(TOP_VIEWS)/grenadier_%.lib: $(TOP_DIR)/final/final.odb flow/views.tcl $(TOP_CORNERS)
+	@mkdir -p $(@D)
+	$(TOP_ENV) SDC_VIEWS=1 VIEW=$* VIEW_CORNERS=top/corners.tcl STEP=views PREVIOUS_STEP=final \
+	  $(OPENROAD) -log $(@D)/$*.log flow/views.tcl
+
+top-views: $(TOP_VIEWS)/grenadier.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/grenadier_$(corner).lib)
 
 top-signoff: $(TOP_DIR)/final/final.odb
 	signoff run signoff/grenadier.toml --out $(BUILD)/signoff/grenadier -j 8

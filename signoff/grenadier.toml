@@ -41,11 +41,18 @@ lib = { slow = "build/grenadier_stage/views/grenadier_stage_ss.lib", typical = "
 
 # Scan
 
+# The stage's scan_in pins reach only SI inputs of its scan flops, which its scan_en pin (the top's scan_en) selects
+# in shift alone, so in func they are held at 0 in both netlists. The stage's own sign-off proves its netlist.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_stage1/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops, stitches the top's 16 segments and joins them to the stage chains"
+reason = "the flow swaps the flops for scan flops, stitches the top's 16 segments and joins them through lockup latches to the stage chains, whose scan inputs the stage reads only while scan_en is 1"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the launching branch's clock is low, hold each shifted bit past the capturing edge where a chain passes from one clock tree to another"
 
 [power]
 # The steady window of the workload, blocks every 256 cycles, without the fill and the drain

@@ -26,6 +26,18 @@ foreach entry $stage_clock_pins {
   [lindex $entry 0] disconnect
 }
 
+proc net_driver_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Lane capture clusters
 # The ten capture flops of each lane stand beside the lane's pins and hang on
 # one buffer of their own from the strobe pin, so their strobe and data paths
@@ -56,6 +68,23 @@ foreach lane {0 1 2} {
     incr index
   }
   dict set capture $lane $flops
+
+  # The input buffers of the lane's data and start pins stand just inside
+  # the flops, level with their pins, so the data paths match the strobe's.
+  foreach flop $flops {
+    set driver [net_driver_inst [[$flop findITerm D] getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set ports [$input_net getBTerms]
+    if {[llength $ports] != 1} {
+      continue
+    }
+    set box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+    $driver setLocation [expr {[$core xMin] + 600 + 2 * 1700}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $driver setPlacementStatus PLACED
+  }
 }
 detailed_placement
 
@@ -237,8 +266,102 @@ foreach iterm $sram_clock_pins {
   puts [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
 }
 
+# Registers left on trunk nets
+# The builder hangs a few registers on the nets between its buffer levels,
+# where they see the edge a level or two early. Each moves to the nearest
+# leaf of its gate's tree. A leaf that also drives a buffer below it keeps
+# its registers, which arrive within a buffer of the others.
+foreach gate {front back} {
+  set leaves {}
+  set trunk_nets {}
+  foreach entry [leaf_nets_below [gate_net $gate]] {
+    set net [lindex $entry 0]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0} {
+      lappend leaves $entry
+    } elseif {![string match *_leaf_* [$net getName]]} {
+      lappend trunk_nets $net
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "no register leaf below core_clk_$gate"
+  }
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      set best ""
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign $leaf leaf_net driver
+        lassign [iterm_centre $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $leaf_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "%s moved from trunk net %s to leaf %s, %.1f um from its driver" [$inst getName] [$net getName] \
+        [$best getName] [microns $best_distance]]
+    }
+  }
+}
+
 file mkdir $level_dir/$step
 write_db $level_dir/$step/tree.odb
+
+# Clock drive
+# Sign-off holds clock slew to 60 ps at TT, about 80 ps at SS. A leaf whose
+# wire crosses a macro or carries an SRAM clock pin can pass that, and so can
+# the long trunk nets, so any clock buffer whose loads see more than 72 ps at
+# SS takes the next size up. This comes ahead of the padding, which it
+# shifts.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "" || $worst <= 72.0} {
+    continue
+  }
+  set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    puts [format "leaf %s at %.1f ps, driver %s not resized" [$net getName] $worst [[$driver getMaster] getName]]
+    continue
+  }
+  set bigger [lindex $leaf_sizes [expr {$size + 1}]]
+  puts [format "leaf %s at %.1f ps: %s from %s to %s" [$net getName] $worst [$driver getName] \
+    [[$driver getMaster] getName] $bigger]
+  $driver swapMaster [[ord::get_db] findMaster $bigger]
+  incr upsized
+}
+puts "clock buffers upsized: $upsized"
+detailed_placement
 
 # Padding to the stage block
 # Every top register should see the rising edge when the block's own
@@ -340,6 +463,59 @@ proc trunk_nets {} {
   return $trunk
 }
 
+# Late leaves
+# The builder roots each gate's tree at the middle of its registers, so the
+# leaves beside the root gates, in the north channel, are reached by a trunk
+# that runs out west and back, and come out 30 to 40 ps after the rest of
+# their branch. Each leaf more than 25 ps after its branch's mean and within
+# 30 um of its gate hangs straight on the gate's net instead, behind a pad
+# chain of its own that brings it to that mean. The branch padding below then
+# moves it with the rest.
+proc leaf_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [clock_pin_of $iterm]
+    }
+  }
+  return $pins
+}
+
+set late_limit 25.0
+set near_gate 30000
+set rehung 0
+foreach gate {front back} {
+  set gate_net [gate_net $gate]
+  set gate_inst [[block] findInst u_gate_$gate.u_icg]
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set branch_mean [mean_arrival [sinks_below $gate_net] slow]
+  foreach entry [leaf_nets_below $gate_net] {
+    lassign $entry net driver
+    set pins [leaf_pins $net]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set mean [mean_arrival $pins slow]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] x y
+    if {$mean - $branch_mean <= $late_limit || abs($x - $gate_x) + abs($y - $gate_y) > $near_gate} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq $gate_net} {
+      continue
+    }
+    $input disconnect
+    $input connect $gate_net
+    estimate_parasitics -placement
+    puts [format "%-36s %s leaf, %.1f ps against a branch mean of %.1f ps, moved onto the gate" [$net getName] \
+      $gate $mean $branch_mean]
+    pad_loads late_[incr rehung] $gate_net [list [get_pins [$buffer getName]/A]] $pins $branch_mean
+  }
+}
+puts "late leaves moved onto their gates: $rehung"
+
 pad_branch front [gate_net front] $target
 pad_branch back [gate_net back] $target
 
@@ -376,6 +552,7 @@ foreach net $trunk {
 # The control registers meet the core registers over the 2:1 paths
 pad_branch control [port_net ctrl_clk] $target
 detailed_placement
+
 
 # Post-tree constraints
 # Port budgets count from the mean register arrival once the tree exists.

@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 write_report global_route_timing.txt [timing_summary "after global route, before repair"]
 
 # Repair on global route parasitics
-repair_design -verbose
+# Long scan links into SI pins came out of detailed route up to 15% over the
+# slew limit, so repair works to a fifth under it.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt

@@ -19,12 +19,37 @@ foreach lane {0 1 2} {
   set_io_pin_constraint -pin_names [lreverse $pins] -region left:$bottom-$top -group -order
 }
 
-# Stream in the middle of the east edge
+# Stream on the east edge level with the last stage's output pins, so that
+# the output unit packs into the corner between them and its clock leaves
+# stay short
+set last_stage ""
+foreach inst [instances_of grenadier_stage] {
+  if {$last_stage eq "" || [[$inst getBBox] xMax] > [[$last_stage getBBox] xMax]} {
+    set last_stage $inst
+  }
+}
+if {$last_stage eq ""} {
+  error "no stage block"
+}
+set output_y {}
+foreach iterm [$last_stage getITerms] {
+  if {[string match out_* [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    lappend output_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $output_y] == 0} {
+  error "no output pins on [$last_stage getName]"
+}
+set output_middle [expr {([tcl::mathfunc::min {*}$output_y] + [tcl::mathfunc::max {*}$output_y]) / 2}]
+set stream_half 10.0
+set stream_top [expr {min($output_middle + $stream_half, $height - $core_margin)}]
+set stream_bottom [expr {$stream_top - 2 * $stream_half}]
 set stream {}
 foreach base {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tready} {
   lappend stream {*}[port_names $base]
 }
-set_io_pin_constraint -pin_names $stream -region right:[expr {$height / 4}]-[expr {3 * $height / 4}] -group -order
+set_io_pin_constraint -pin_names $stream -region right:$stream_bottom-$stream_top -group -order
 
 # Write channel and resets west of the core clock, read channel east of it
 set write_side {}
