@@ -382,6 +382,13 @@ Clock budgets
      - 25 ps
      - capture flops placed as a cluster, data pins within the strobe's group
 
+The top's trees are built by the tree builder and then reshaped. Registers that the builder leaves on its trunk nets
+move to a leaf, the leaves beside the root gates hang straight on their gate behind pads of their own (the builder's
+trunk reaches them out west and back, 30 to 40 ps late), and any clock buffer whose loads see more than 72 ps of
+slew at SS takes the next size up. Each root branch is then padded at its gate to the stage block's latency. The
+placement estimate puts clock wires on M5, and the long trunk to the output unit routes higher, so after routing the
+ECO measures each branch again on extracted wires and pads the early ones at their gates.
+
 SRAM feedback loop
 ~~~~~~~~~~~~~~~~~~
 

@@ -38,3 +38,9 @@ handoff: stage-views top-views
 	cp $(TOP_VIEWS)/grenadier.lef $(TOP_VIEWS)/grenadier_*.lib $(TOP_VIEWS)/grenadier_*.spef $(HANDOFF_TOP)/
 	cp $(TOP_SDC) $(HANDOFF_TOP)/grenadier.sdc
 	@ls -l $(HANDOFF_STAGE) $(HANDOFF_TOP)
+
+# Layout pictures of both routed levels for runs/figures, drawn by flow/routed_image.py from the final GDS
+.PHONY: layout-pictures
+layout-pictures: $(STAGE_FINAL).gds $(TOP_DIR)/final/final.gds
+	timeout 10m $(PYTHON_EXE) flow/routed_image.py $(STAGE_FINAL).gds runs/figures/grenadier_stage_routed.png
+	timeout 10m $(PYTHON_EXE) flow/routed_image.py $(TOP_DIR)/final/final.gds runs/figures/grenadier_routed.png

@@ -36,7 +36,8 @@ proc load_flat_design {} {
     }
   }
 
-  if {[llength $::env(SPEF)] / 2 >= [llength $::env(NETLISTS)]} {
+  # With a block left black, its boundary nets end at the block's pins and miss the loads inside.
+  if {[llength $::env(NETLISTS)] > 1 && [llength $::env(SPEF)] / 2 >= [llength $::env(NETLISTS)]} {
     check_parasitics
   }
 }

@@ -131,3 +131,97 @@ proc sinks_below {net} {
   }
   return $pins
 }
+
+# Clock padding
+# Placement estimates between pad buffers, unless a step with extracted wires
+# sets parasitics_update to an empty command.
+set parasitics_update {estimate_parasitics -placement}
+
+# Input pins on a net, root gate clock pins left out
+proc branch_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend loads $pin
+  }
+  return $loads
+}
+
+# Chain of pad buffers ahead of some loads of a net, grown at the driver's
+# end until the mean arrival at the registers below is within half a buffer
+# of the target
+proc pad_loads {name net loads pins target} {
+  set mean [mean_arrival $pins slow]
+  set start $mean
+  set added 0
+  set step 12.0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set location [list [microns $x] [expr {[microns $y] - 2.0}]]
+  while {$target - $mean > $step && $added < 16} {
+    set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::pad_master -load_pins $loads -location $location \
+      -buffer_name clkpad_${name}_$added -net_name clknet_pad_${name}_$added]]
+    [[$pad findITerm Y] getNet] setSigType CLOCK
+    set loads [get_pins [$pad getName]/A]
+    incr added
+    eval $::parasitics_update
+    set mean [mean_arrival $pins slow]
+  }
+  puts [format "%-12s %5d registers  mean %.1f ps before, %.1f ps after %d pad buffers (target %.1f)" \
+    $name [llength $pins] $start $mean $added $target]
+}
+
+proc pad_branch {name net target} {
+  pad_loads $name $net [branch_loads $net] [sinks_below $net] $target
+}
+
+# Net below a root gate, found by its driver, since latency balancing can
+# leave the gate's original net further down
+proc gate_net {gate} {
+  set inst [[block] findInst u_gate_$gate.u_icg]
+  if {$inst eq "NULL"} {
+    error "root gate u_gate_$gate.u_icg not found"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+proc port_net {port} {
+  return [[[block] findBTerm $port] getNet]
+}
+
+# Mean rising-edge arrival that the top's registers should meet: the stage
+# block's clock pin plus the block's own insertion from its slow view
+proc stage_clock_target {} {
+  set channel [open $::stage_views/grenadier_stage_ss.lib r]
+  set stage_lib [read $channel]
+  close $channel
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $stage_lib -> \
+      stage_insertion]} {
+    error "no max_clock_tree_path in the stage's slow view"
+  }
+  set stage_pins {}
+  foreach stage [instances_of grenadier_stage] {
+    lappend stage_pins [get_pins [$stage getName]/core_clk]
+  }
+  set stage_pin_arrival [mean_arrival $stage_pins slow]
+  set target [expr {$stage_pin_arrival + $stage_insertion}]
+  puts [format "stage pin arrival %.1f ps, block insertion %.1f ps, target %.1f ps" $stage_pin_arrival \
+    $stage_insertion $target]
+  return $target
+}
