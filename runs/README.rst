@@ -109,3 +109,60 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,633
      - :doc:`r07_top_routed`
+   * - r08
+     - top, one stage
+     - rebuilt against the stage of r06, routed, sign-off
+     - 0
+     - 0
+     - -89.1 (shift, SS)
+     - 0
+     - 0
+     - 1,622
+     - :doc:`r08_top_rebuilt`
+   * - r09
+     - top, one stage
+     - lane hold, clock drive, routed, sign-off
+     - -23.1
+     - -221
+     - -7.2 (shift, FF)
+     - 0
+     - 0
+     - 1,628
+     - :doc:`r08_top_rebuilt`
+   * - r10
+     - top, one stage
+     - ECO on the routed wires, sign-off with figures recorded
+     - 0
+     - 0
+     - +0.8 (shift, FF)
+     - 0
+     - 0
+     - 1,630
+     - :doc:`r08_top_rebuilt`
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 14b1228, the last commit that changed ``rtl/``; the freeze was declared with run r10.
+From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in
+its run record. Coverage runs in CI from the freeze on. The outline at freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um\ :sup:`2`)
+     - Core (um)
+     - Core area (um\ :sup:`2`)
+   * - ``grenadier``
+     - 204.12 x 103.14
+     - 21,053
+     - 201.96 x 100.98
+     - 20,394
+   * - ``grenadier_stage``
+     - 161.89 x 84.51
+     - 13,681
+     - 159.73 x 82.35
+     - 13,154
+

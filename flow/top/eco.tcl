@@ -82,6 +82,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   append report "core D inputs fed by lane registers, extracted wires, hold slack before and after (ps)\n$lines"
   append report "delay cells $added\n"
+
+  # The shift paths from the scan ports and along the chains, which count
+  # from other clock arrivals in shift than in func
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 }
 
 # Only new and resized cells move while legalizing
