@@ -139,6 +139,16 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,630
      - :doc:`r08_top_rebuilt`
+   * - r11
+     - top, one stage
+     - late leaves on a shared chain, ECO unpadding; not kept
+     - -8.3
+     - -42
+     - -2.5 (shift, FF)
+     - 0
+     - 
+     - 
+     - :doc:`r08_top_rebuilt`
 
 RTL freeze
 ----------

@@ -1,8 +1,8 @@
-r08 to r10: the top rebuilt against the signed-off stage
+r08 to r11: the top rebuilt against the signed-off stage
 ========================================================
 
 The top of r07 had been routed against the stage of r05. It was rebuilt from its floorplan against the routed views
-of r06 (commits 2c03a7a and 4f684dd), in three runs, each read through a whole ``signoff run``. Excerpts:
+of r06 (commits 2c03a7a and 4f684dd), in three runs, each read through a whole ``signoff run``, and a fourth series, r11, that was not kept. Excerpts:
 ``runs/excerpts/grenadier_signoff.txt`` (the last run), ``grenadier_cts.txt`` and ``grenadier_eco.txt``.
 
 r08: clock trees and scan entry
@@ -95,3 +95,38 @@ out 24 ps after the block's on average.
 Sign-off cannot judge the top's power or drop. Its power check stops on a locked limit that names the register
 files, which at this level sit inside the stage block (``signoff/pending``). ``scripts/top_ir`` stands in, and it reads 0.85% without the stage block's current and 3.40% with the block's
 62.7 mW injected at a single node, which is all that OpenROAD's analysis can do with a hardened block.
+
+r11: the insertion miss, not kept
+---------------------------------
+
+r11 tried to bring the core insertion under 350 ps. The tree step re-hung every front leaf that was more than 15 ps
+late and within 50 um of its gate (ten leaves, 264 registers) behind one shared pad chain, instead of three leaves
+behind chains of their own. The func ECO could also remove pads from a branch that came out late. The clock figures
+met their limits (``scripts/clock_skew`` on its sign-off netlist)::
+
+    SS core            8480 registers  min   288.4  mean   304.1  max   349.6  skew    61.1
+    FF core            8480 registers  min   151.5  mean   176.4  max   211.9  skew    60.4
+
+The earlier front branch moved the port budgets, which count from the mean register arrival, and each variant left
+a small timing miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Sign-off misses
+   * - shared late-leaf chain
+     - shift hold -10.1 ps at FF, ``s_axil_rready`` into ``u_regs`` (38 endpoints)
+   * - and the shift ECO's hold repair with ``scan_en`` free
+     - the same at FF, the repair placed no buffer there
+   * - and the control branch unpadded by one pad on routed wires
+     - func setup -12.9 ps at SS into the lane read pointers, where a shift ECO hold buffer joined two lane delay
+       cells on a shared D input
+   * - and the shift ECO's hold repair with ``scan_en`` at 1 again
+     - func setup -8.3 ps at SS from ``m_axis_tready``, shift hold -2.5 ps at FF from ``s_axil_awvalid``
+
+The flow was returned to r10's scripts, which meet every timing check, and the insertion miss stays listed. Two
+causes were found for the next pass. The lane delay cells sit on D inputs that core paths share, so they tax func
+setup, and they would be better placed on the lane side of each cone. The branch targets come from the stage view's
+late insertion, which lies about 20 ps above the mean arrival of the block's registers.
+
