@@ -86,7 +86,12 @@ r10 gives SIGNOFF OPEN with 27 checks passed; only ``power`` and ``ir`` stay ope
     SIGNOFF OPEN grenadier (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt,
     faults, record
 
-The run was made with ``--record``, so its figures stand in ``runs/signoff.csv``. Flat timing across both levels
+The run was made with ``--record``, so its figures stand in ``runs/signoff.csv``. After r11, the top was rebuilt
+from its clock tree step with the scripts of commit 021339a. The tree and ECO reports came out the same as r10's,
+and its sign-off passed the record check as well, with every figure within 2% of the recorded one::
+
+    SIGNOFF OPEN grenadier (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt,
+    faults Flat timing across both levels
 (``scripts/flat_timing``) agrees: setup met, hold +28.1 and +5.1 ps in func and +31.7 and +9.7 ps in shift at SS
 and FF. The core skew over both levels is 63.9 ps at SS, but the insertion reaches 358.5 ps at the record registers
 in the north channel (350). The top's branches are padded to the stage view's late insertion, so its registers come

@@ -18,8 +18,9 @@ levels are placed, routed and streamed to GDS at 1.125 GHz.
 
 - The stage block `grenadier_stage` is signed off: `signoff run signoff/grenadier_stage.toml` gives SIGNOFF PASS
   (run r06, scripts of commit c0cc014).
-- The top level `grenadier` (run r10, scripts of commit 021339a) gives SIGNOFF OPEN: 27 checks pass, including
-  timing in both modes at every corner, clocks, electrical, equivalence, crossings, gate-level simulation, DRC and
+- The top level `grenadier` (run r10, scripts of commit 021339a, rebuilt from them once more to the same figures)
+  gives SIGNOFF OPEN: 28 checks pass, including the record of `runs/signoff.csv` and timing in both modes at every
+  corner, clocks, electrical, equivalence, crossings, gate-level simulation, DRC and
   LVS. Its `power` and `ir` checks stop on a locked limit that names the register files, which at this level sit
   inside the stage block. Both stay open in `signoff/pending` as `tool:` rows, and `scripts/top_ir` stands in for the
   drop (see below).
