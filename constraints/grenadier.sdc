@@ -123,6 +123,8 @@ if {$mode eq "func"} {
     # status enter the core domain through two-flop synchronizers, and its FIFO words are read only behind the
     # synchronized pointer, at least three core cycles after they were written. One core period bounds the skew of
     # the pointer bits well inside a strobe period and keeps each word ahead of its pointer. Hold has no meaning here.
+    # The bench runs jitter (random one-cycle synchronizer slips) and skew (lanes two bit times apart) check every
+    # block that crosses here bit for bit.
     set strobes [get_clocks {lane0_strobe lane1_strobe lane2_strobe}]
     set synchronizers [get_cells -hierarchical {*u_write_pointer_sync?first_stage* *u_lane_reset_sync?first_stage*}]
     set fifo_words [get_cells -hierarchical *u_lane*u_fifo?entry*]

@@ -106,3 +106,13 @@ testbench run or flow run that covers the case. A second review of the plan adde
      - An early marker counts a framing error, marks the current block bad and starts nothing. The current block
        keeps its 256 ring samples and the aligner waits for the next marker after it.
      - bench ``errors``
+
+Review of the built design
+--------------------------
+
+This section holds the findings against the integration notes (:doc:`integration`) and the plan's built size,
+checked against the design as built with ``STAGES`` = 1, the stage block of run r06 and the top of run r10. Each
+finding takes one row in the columns of the table above.
+
+.. Findings of this review: one list-table row per finding, with the columns Id, Failing case, Severity, Fix and
+   Covered by, as in the table above.

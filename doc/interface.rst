@@ -117,7 +117,8 @@ synchronizer on its own clock. ``ctrl_rst_n`` is the AXI4-Lite ARESETn.
 
 A transfer is accepted in the first cycle after a reset ends: an AXI4-Lite request in the first ``ctrl_clk`` cycle
 after the control synchronizer releases, and a block whose marker arrives in the first core cycle after the core reset
-ends, provided its lanes are out of reset and ``CTRL.ENABLE`` is 1.
+synchronizer releases, provided its lanes are out of reset and ``CTRL.ENABLE`` is 1. A marker in the synchronizer's
+release cycles, a few core cycles after ``core_rst_n`` rises, is dropped.
 
 Lane link
 ---------

@@ -169,9 +169,31 @@ Stage count
 ~~~~~~~~~~~
 
 Stage 1 gets x and gives x1 = x - est(x). A stage 2 would get x1 and give x2 = x - est(x1), with the same replayed x.
-The top parameter ``STAGES`` selects one or two stages, and this block is built with one. The stage block came out
-of its first synthesis at about 48,000 cells and the top's own logic at about 12,000, so one stage gives about
-60,000 cells against the planned 52,000, and two would give about 110,000. With one stage the output is x1.
+The top parameter ``STAGES`` selects one or two stages. The first synthesis (run r01) gave about 58,000 cells with
+one stage and about 111,000 with two, against the planned 52,000, so the block is built with one, and its output is
+x1.
+
+.. list-table:: Built size, ``STAGES`` = 1 (run r10), and what a second stage adds
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Built
+     - A second stage adds
+   * - ``grenadier_stage``
+     - one instance (``u_stage1``) of 50,563 cells, with two ``fakeregfile_128x64`` and two ``fakeregfile_64x64``
+     - a second instance (``u_stage2``), another 50,563 cells and four register files
+   * - ``grenadier``, own logic
+     - 9,425 cells and two ``fakeram_256x64``
+     - about 3,500 cells (run r01): replay reader C, the channel flops to stage 2 and its root clock gate
+   * - all levels
+     - 59,988 cells and six macros
+     - about 54,000 cells and four macros, which makes about 114,000 cells and ten macros
+
+The cell counts are sign-off's, taken from the synthesized netlists with buffers and ties aside. A second stage also
+adds 557 cycles and two channel flops to the latency (1,180 cycles in all, see Latency), about 62.7 mW on the
+workload (the stage block's own figure, run r06) and a stage chain of 430 or 431 flops to each scan chain. The
+floorplan script then places a second block and redraws the outline from the placed stage.
 
 On the model's test signals one stage lowers the beat term by 12.8 dB and two stages by 20.0 dB (family A blocks
 of ``tests/cases``, configuration 1, as ``model/make_vectors.py`` prints it).
@@ -284,8 +306,8 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 The link cannot be stalled, so back-pressure stops the chain behind the replay writer as a whole. One enable,
-``chain_run``, is registered in the always-on group from the level of the output skid FIFO. It closes the root gates
-of the stage blocks and disables the replay readers and the output unit's input side, so the chain freezes between
+``chain_run``, is registered in the always-on group from the level of the output skid FIFO. It closes the root gate
+of each stage block and disables the replay readers and the output unit's input side, so the chain freezes between
 two cycles and no sample is lost. The replay writer and the lane read sides keep running.
 
 Errors
@@ -351,10 +373,11 @@ Clocking
      - every flop in scan shift, on all five clock pins
 
 The core clock has a root gate for the front (lane read sides, aligner, replay, records), one for each stage block
-and one for the back (output unit). The always-on group holds the gate controls, ``chain_run``, the lane write-pointer synchronizers,
-the reset synchronizers and the status and counters. A gate is open while its unit has work, and the stage gates also
-follow ``chain_run``. In idle (no blocks, strobes stopped) all four gates are closed, and only the always-on group,
-the clock trunk, the control domain and leakage remain. Every gate is forced open while the core reset is asserted.
+and one for the back (output unit). The always-on group holds the gate controls, ``chain_run``, the lane
+write-pointer synchronizers, the reset synchronizers and the status and counters. A gate is open while its unit has
+work, and the stage gates also follow ``chain_run``. In idle (no blocks, strobes stopped) every root gate is closed
+(three with one stage), and only the always-on group, the clock trunk, the control domain and leakage remain. Every
+gate is forced open while the core reset is asserted.
 
 The control clock and the core clock come from one source, so control-to-core paths are ordinary timed paths. The
 strobes are asynchronous, and each lane crosses into the core clock through its FIFO with Gray pointers and two-flop
@@ -417,7 +440,7 @@ Floorplan
 ---------
 
 Data flows from west to east. The die is a 2:1 rectangle, sized at the first synthesis so that the standard cells of
-all levels and the ten macros fill 54% of the core.
+all levels and the six macros (see Stage count) fill 54% of the core.
 
 - The west strip holds the lane receivers against their pins, the aligner and the replay controller, and both replay
   SRAMs stacked and mirrored so that their pins face east.
@@ -440,20 +463,24 @@ the die, and no signal uses M8 or M9.
 
    * - Macro
      - Size (um)
-     - Count
-     - Area (um\ :sup:`2`)
+     - Built
+     - Area built (um\ :sup:`2`)
+     - With two stages
    * - ``fakeram_256x64``
      - 16.72 x 42.00
      - 2
      - 1,404
+     - 2
    * - ``fakeregfile_128x64``
      - 8.36 x 33.60
+     - 2
+     - 562
      - 4
-     - 1,124
    * - ``fakeregfile_64x64``
      - 8.36 x 28.00
+     - 2
+     - 468
      - 4
-     - 937
 
 The outline and the cell counts come from the first synthesis and are recorded in ``runs/``.
 
