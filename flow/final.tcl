@@ -1,4 +1,4 @@
-# Fill, final checks, database, netlist and GDS
+# Fill, final checks, database, netlist and GDS of either level
 
 source $::env(FLOW_DIR)/load.tcl
 
@@ -38,8 +38,9 @@ save_step
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, or KLayout
-# streams the wires without their vias. The register files have no layout and
-# stay as empty cells, which the sign-off decks treat as black boxes.
+# streams the wires without their vias. At the top the stage block comes from
+# its own GDS. The SRAMs and register files have no layout and stay as empty
+# cells, which the sign-off decks treat as black boxes.
 set flow_home [file dirname [file dirname $platform_dir]]
 exec python3 $flow_home/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt \
@@ -50,7 +51,13 @@ set cell_gds {}
 foreach tag {L R SL} {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
-exec env GDS_ALLOW_EMPTY=fakeregfile_.* timeout 20m klayout -zz \
+if {[llength [instances_of grenadier_stage]] > 0} {
+  if {![info exists ::env(STAGE_GDS)] || ![file readable $::env(STAGE_GDS)]} {
+    error "the stage block's GDS (STAGE_GDS) is not readable"
+  }
+  lappend cell_gds $::env(STAGE_GDS)
+}
+exec env GDS_ALLOW_EMPTY=fake.* timeout 20m klayout -zz \
   -rd design_name=$::env(DESIGN) \
   -rd in_def=$final_dir/final.def \
   -rd in_files=[join $cell_gds " "] \

@@ -8,7 +8,7 @@ export STAGE_VIEWS
 export STAGE_GDS = $(STAGE_FINAL).gds
 TOP_CORNERS := flow/top/corners.tcl flow/corners.tcl
 
-.PHONY: top-cts top-shift-hold top-global-route top-route top-eco top-final top-views top-signoff
+.PHONY: top-cts top-shift-hold top-global-route top-route top-eco top-final top-signoff
 
 $(eval $(call step,TOP,cts,scan_place,flow/top/cts.tcl,$(TOP_CORNERS) $(TOP_SDC)))
 # Delay cells on the lane synchronizer inputs, which only the shift constraints time
@@ -21,7 +21,7 @@ $(eval $(call step,TOP,eco,route,flow/top/eco.tcl,$(TOP_CORNERS) $(TOP_SDC) flow
 $(TOP_DIR)/eco/eco.odb: private TOP_ENV += ECO_MODE=func
 $(eval $(call step,TOP,eco_shift,eco,flow/top/eco.tcl,$(TOP_CORNERS) $(TOP_SDC) flow/top/lane_hold.tcl flow/top/extract.tcl))
 $(TOP_DIR)/eco_shift/eco_shift.odb: private TOP_ENV += ECO_MODE=shift SDC_MODE=shift
-$(eval $(call step,TOP,final,eco_shift,flow/top/final.tcl))
+$(eval $(call step,TOP,final,eco_shift,flow/final.tcl))
 
 top-cts: $(TOP_DIR)/cts/cts.odb
 top-shift-hold: $(TOP_DIR)/shift_hold/shift_hold.odb
@@ -29,20 +29,6 @@ top-global-route: $(TOP_DIR)/global_route/global_route.odb
 top-route: $(TOP_DIR)/route/route.odb
 top-eco: $(TOP_DIR)/eco_shift/eco_shift.odb
 top-final: $(TOP_DIR)/final/final.odb
-
-# Hand-off views of the top, one corner a session
-TOP_VIEWS := $(TOP_DIR)/views
-$(TOP_VIEWS)/grenadier.lef: $(TOP_DIR)/final/final.odb flow/views.tcl $(TOP_CORNERS)
-	@mkdir -p $(@D)
-	$(TOP_ENV) SDC_VIEWS=1 VIEW=abstract VIEW_CORNERS=top/corners.tcl STEP=views PREVIOUS_STEP=final \
-	  $(OPENROAD) -log $(@D)/abstract.log flow/views.tcl
-
-$(TOP_VIEWS)/grenadier_%.lib: $(TOP_DIR)/final/final.odb flow/views.tcl $(TOP_CORNERS)
-	@mkdir -p $(@D)
-	$(TOP_ENV) SDC_VIEWS=1 VIEW=$* VIEW_CORNERS=top/corners.tcl STEP=views PREVIOUS_STEP=final \
-	  $(OPENROAD) -log $(@D)/$*.log flow/views.tcl
-
-top-views: $(TOP_VIEWS)/grenadier.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/grenadier_$(corner).lib)
 
 top-signoff: $(TOP_DIR)/final/final.odb
 	signoff run signoff/grenadier.toml --out $(BUILD)/signoff/grenadier -j 8
