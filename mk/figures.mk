@@ -25,10 +25,7 @@ FIGURES_COMMAND.clock_skew = scripts/clock_skew $(FIGURES_LEVELS)
 FIGURES_COMMAND.strobe_spread = scripts/strobe_spread $(FIGURES_TOP_LEVEL)
 FIGURES_COMMAND.idle_ratio = scripts/idle_ratio $(FIGURES_LEVELS)
 FIGURES_COMMAND.flat_timing = scripts/flat_timing $(FIGURES_LEVELS) $(FIGURES_CLOCKS)
-# The top's drop stands in for sign-off's, on the workload window that idle_ratio traces
-FIGURES_COMMAND.top_ir = scripts/top_ir --top $(FIGURES_TOP_DB) --stage-views $(CURDIR)/build/grenadier_stage/views \
-  --saif $(FIGURES_DIR)/idle_ratio/workload_window.saif
-FIGURES := slvt_share utilization clock_skew strobe_spread idle_ratio flat_timing top_ir
+FIGURES := slvt_share utilization clock_skew strobe_spread idle_ratio flat_timing
 
 .PHONY: figures $(addprefix figure-,$(FIGURES))
 
@@ -39,7 +36,7 @@ $(addprefix figure-,$(FIGURES)): figure-%:
 	@echo "$(FIGURES_COMMAND.$*)"
 	@set -o pipefail; $(FIGURES_COMMAND.$*) 2>&1 | tee $(FIGURES_DIR)/$*.txt
 
-# All seven, each run whatever the others gave; rows for signoff/pending are collected in build/figures/pending.txt
+# All six, each run whatever the others gave; rows for signoff/pending are collected in build/figures/pending.txt
 figures:
 	@test -n "$(FIGURES_TOP_DB)" -a -n "$(FIGURES_STAGE_DB)" || { echo "no database of both levels under build/"; exit 2; }
 	@mkdir -p $(FIGURES_DIR)

@@ -10,10 +10,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The register files sit inside the stage block, whose power comes from its own run
 [power]
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeregfile_64x64 = 1.5
 
 # Clocks
 
@@ -93,3 +92,15 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1300
+
+# Outline at RTL freeze: a 2:1 die at 54% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 21060
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.95
+max = 2.05
