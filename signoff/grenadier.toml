@@ -134,3 +134,65 @@ reason = "FFT values stay within the 2048 magnitude of the windowed input, and e
 module = "product_sum"
 text = ["result <= overflow ?"]
 reason = "a rotation keeps the magnitude of its input (C^2 + S^2 <= 4096^2 + 1), and FFT and IFFT values stay below 8192 in magnitude for 12-bit link samples, so the rounded sum never leaves 14 bits"
+
+# Planted faults of the project's own checks
+
+[[fault]]
+patch = "tests/faults/axil_flags_unreset.patch"
+command = "tests/xcheck/run.sh"
+says = "control outputs unknown after reset"
+
+# make -o takes the pins database as it stands, so the target does not rebuild the flow up to it
+[[fault]]
+name = "stage_block_shifted"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/stage_block_shifted.tcl"
+command = "make NUM_CORES=4 -o \"$PWD/build/grenadier/pins/pins.odb\" check-top-settings"
+says = "FAIL u_stage1 channels"
+needs = ["build/grenadier/pins/pins.odb"]
+
+[[fault]]
+name = "strobe_buffer_moved"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/strobe_buffer_moved.tcl"
+command = "scripts/strobe_spread --top build/grenadier/final/final.odb"
+says = "lane 1 spread"
+release = true
+needs = ["build/grenadier/final/final.odb"]
+
+[[fault]]
+name = "clock_buffer_moved"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/clock_buffer_moved.tcl"
+command = "scripts/clock_skew --top build/grenadier/final/final.odb --stage build/grenadier_stage/final/final.odb"
+says = "CLOCK SKEW MISSED"
+release = true
+needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
+
+[[fault]]
+patch = "tests/faults/core_period_cut.patch"
+command = "scripts/flat_timing --top build/grenadier/final/final.odb --stage build/grenadier_stage/final/final.odb"
+says = "FLAT TIMING MISSED"
+release = true
+needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
+
+[[fault]]
+name = "stage_slvt"
+build = "tests/faults/stage_slvt.sh"
+command = "scripts/slvt_share build/grenadier/final/final.v build/grenadier_stage/final/final.v"
+says = "SLVT SHARE MISSED"
+release = true
+needs = ["build/grenadier/final/final.v", "build/grenadier_stage/final/final.v"]
+
+[[fault]]
+name = "hold_buffers_added"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/hold_buffers_added.tcl"
+command = "scripts/utilization build/grenadier/final/final.odb build/grenadier_stage/final/final.odb"
+says = "UTILIZATION MISSED"
+release = true
+needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
+
+[[fault]]
+name = "stage_gate_open"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/stage_gate_open.tcl"
+command = "scripts/idle_ratio --top build/grenadier/final/final.odb --stage build/grenadier_stage/final/final.odb"
+says = "IDLE RATIO MISSED"
+release = true
+needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]

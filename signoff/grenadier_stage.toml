@@ -63,3 +63,21 @@ reason = "the flow swaps the flops for scan flops and stitches the 16 chains aft
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Planted faults of the project's own checks
+
+# make -o takes the placed database as it stands, so the target does not rebuild the flow up to it
+[[fault]]
+name = "fft_macro_unmirrored"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/fft_macro_unmirrored.tcl"
+command = "make NUM_CORES=4 -o \"$PWD/build/grenadier_stage/scan_place/scan_place.odb\" check-stage-floorplan"
+says = "FAIL u_fft.u_span128.g_memory.g_ram128.u_ram.u_macro pins face west"
+needs = ["build/grenadier_stage/scan_place/scan_place.odb"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_enable_tied_low.tcl"
+command = "tests/scan/run.sh grenadier_stage build/grenadier_stage/final/final.odb"
+says = "shift pattern not intact"
+release = true
+needs = ["build/grenadier_stage/final/final.odb"]
