@@ -206,14 +206,19 @@ proc port_net {port} {
 }
 
 # Mean rising-edge arrival that the top's registers should meet: the stage
-# block's clock pin plus the block's own insertion from its slow view
+# block's clock pin plus the mean arrival at the block's registers from its
+# slow view's session. The view's max_clock_tree_path is the block's latest
+# register, about 20 ps after that mean.
 proc stage_clock_target {} {
-  set channel [open $::stage_views/grenadier_stage_ss.lib r]
-  set stage_lib [read $channel]
+  set path $::stage_views/grenadier_stage_ss_clock.txt
+  if {![file readable $path]} {
+    error "stage clock arrival $path not readable"
+  }
+  set channel [open $path r]
+  set line [read $channel]
   close $channel
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $stage_lib -> \
-      stage_insertion]} {
-    error "no max_clock_tree_path in the stage's slow view"
+  if {![regexp {mean_register_arrival_ps ([0-9.]+)} $line -> stage_insertion]} {
+    error "no mean register arrival in $path"
   }
   set stage_pins {}
   foreach stage [instances_of grenadier_stage] {
@@ -221,7 +226,7 @@ proc stage_clock_target {} {
   }
   set stage_pin_arrival [mean_arrival $stage_pins slow]
   set target [expr {$stage_pin_arrival + $stage_insertion}]
-  puts [format "stage pin arrival %.1f ps, block insertion %.1f ps, target %.1f ps" $stage_pin_arrival \
+  puts [format "stage pin arrival %.1f ps, mean block insertion %.1f ps, target %.1f ps" $stage_pin_arrival \
     $stage_insertion $target]
   return $target
 }

@@ -307,6 +307,54 @@ foreach gate {front back} {
 file mkdir $level_dir/$step
 write_db $level_dir/$step/tree.odb
 
+# Core and control trees in SLVT
+# The core tree carries about 300 ps from the pin to the registers at SS, and
+# the core insertion limit is 350 ps. Its buffers and root gates take the SLVT
+# flavour, which takes about a fifth off. The lane strobe trees stay LVT,
+# because an earlier strobe costs hold into the core in shift.
+proc tree_cells_below {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      lappend cells $inst
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $cells
+}
+set swapped 0
+foreach port {core_clk ctrl_clk} {
+  foreach inst [tree_cells_below [port_net $port]] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $faster]
+    if {$master eq "NULL"} {
+      error "no SLVT twin of $name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "core and control tree cells in SLVT: $swapped"
+
 # Clock drive
 # Sign-off holds clock slew to 60 ps at TT, about 80 ps at SS. A leaf whose
 # wire crosses a macro or carries an SRAM clock pin can pass that, and so can
@@ -315,7 +363,7 @@ write_db $level_dir/$step/tree.odb
 # shifts.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
 set upsized 0
 foreach net [[block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -336,12 +384,13 @@ foreach net [[block] getNets] {
   if {$driver eq "" || $worst <= 72.0} {
     continue
   }
-  set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+  regexp {^(.*)_ASAP7_75t_(.*)$} [[$driver getMaster] getName] -> base flavor
+  set size [lsearch -exact $leaf_sizes $base]
   if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
     puts [format "leaf %s at %.1f ps, driver %s not resized" [$net getName] $worst [[$driver getMaster] getName]]
     continue
   }
-  set bigger [lindex $leaf_sizes [expr {$size + 1}]]
+  set bigger [lindex $leaf_sizes [expr {$size + 1}]]_ASAP7_75t_$flavor
   puts [format "leaf %s at %.1f ps: %s from %s to %s" [$net getName] $worst [$driver getName] \
     [[$driver getMaster] getName] $bigger]
   $driver swapMaster [[ord::get_db] findMaster $bigger]
@@ -384,13 +433,15 @@ proc trunk_nets {} {
 }
 
 # Late leaves
-# The builder roots each gate's tree at the middle of its registers, so the
-# leaves beside the root gates, in the north channel, are reached by a trunk
-# that runs out west and back, and come out 30 to 40 ps after the rest of
-# their branch. Each leaf more than 25 ps after its branch's mean and within
-# 30 um of its gate hangs straight on the gate's net instead, behind a pad
-# chain of its own that brings it to that mean. The branch padding below then
-# moves it with the rest.
+# The builder roots each gate's tree at the middle of its registers, and
+# legalizes its upper buffers off the stage block to the west channel. So
+# the leaves beside the root gates, in the north channel, are reached by a
+# trunk that runs out west and back, and came out 25 to 45 ps after the rest
+# of their branch once routed. Every leaf within 50 um of its gate that is
+# more than 15 ps late here, or whose driver stands more than 50 um away,
+# hangs straight on the gate's net instead, behind one pad chain that all of
+# them share, which brings them to the branch's mean. The branch padding
+# below then moves them with the rest.
 proc leaf_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -402,37 +453,54 @@ proc leaf_pins {net} {
   return $pins
 }
 
-set late_limit 25.0
-set near_gate 30000
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set late_limit 15.0
+set near_gate 50000
+set far_driver 50000
 set rehung 0
 foreach gate {front back} {
   set gate_net [gate_net $gate]
   set gate_inst [[block] findInst u_gate_$gate.u_icg]
-  lassign [$gate_inst getLocation] gate_x gate_y
   set branch_mean [mean_arrival [sinks_below $gate_net] slow]
+  set late_buffers {}
+  set late_pins {}
   foreach entry [leaf_nets_below $gate_net] {
     lassign $entry net driver
     set pins [leaf_pins $net]
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set mean [mean_arrival $pins slow]
     set buffer [$driver getInst]
-    lassign [$buffer getLocation] x y
-    if {$mean - $branch_mean <= $late_limit || abs($x - $gate_x) + abs($y - $gate_y) > $near_gate} {
+    set input_net [[$buffer findITerm A] getNet]
+    if {[llength $pins] == 0 || $input_net eq $gate_net || [distance $buffer $gate_inst] > $near_gate} {
       continue
     }
+    set parent [net_driver_inst $input_net]
+    set mean [mean_arrival $pins slow]
+    set detour [expr {$parent ne "" && [distance $parent $buffer] > $far_driver}]
+    if {$mean - $branch_mean <= $late_limit && !$detour} {
+      continue
+    }
+    puts [format "%-36s %s leaf, %.1f ps against a branch mean of %.1f ps, driver %.1f um away, moved onto the gate" \
+      [$net getName] $gate $mean $branch_mean [expr {$parent eq "" ? 0.0 : [distance $parent $buffer] / 1000.0}]]
+    lappend late_buffers $buffer
+    lappend late_pins {*}$pins
+  }
+  if {[llength $late_buffers] == 0} {
+    continue
+  }
+  set loads {}
+  foreach buffer $late_buffers {
     set input [$buffer findITerm A]
-    if {[$input getNet] eq $gate_net} {
-      continue
-    }
     $input disconnect
     $input connect $gate_net
-    estimate_parasitics -placement
-    puts [format "%-36s %s leaf, %.1f ps against a branch mean of %.1f ps, moved onto the gate" [$net getName] \
-      $gate $mean $branch_mean]
-    pad_loads late_[incr rehung] $gate_net [list [get_pins [$buffer getName]/A]] $pins $branch_mean
+    lappend loads [get_pins [$buffer getName]/A]
   }
+  estimate_parasitics -placement
+  pad_loads late_$gate $gate_net $loads $late_pins $branch_mean
+  incr rehung [llength $late_buffers]
 }
 puts "late leaves moved onto their gates: $rehung"
 

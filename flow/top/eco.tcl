@@ -58,30 +58,134 @@ global_route -start_incremental
 
 if {$mode eq "func"} {
   # Clock balance on routed wires
-  # The placement estimate puts every clock wire on M5, but the long trunk
-  # from the gates to the output unit routes higher and arrives 60 to 80 ps
-  # early. Each root branch that now sits more than half a pad early gets
-  # pads at its gate.
+  # The placement estimate puts every clock wire on M5. The trunk to the
+  # stage block and the output unit routes higher and arrives 15 to 25 ps
+  # early, and the padded control branch comes out about 30 ps late. Each
+  # root branch is brought back within half a pad of the block's latency.
   set target [stage_clock_target]
   set pad_master BUFx4_ASAP7_75t_L
+
+  # A branch more than half a pad late gives back the pads of its root
+  # chain, one at a time: the pad on the root net goes, and its loads move
+  # up onto that net.
+  proc unpad_branch {name root_command target} {
+    set removed 0
+    set start [mean_arrival [sinks_below [eval $root_command]] slow]
+    set mean $start
+    while {$mean - $target > 12.0} {
+      set net [eval $root_command]
+      set pad ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkpad_* [[$iterm getInst] getName]]} {
+          set pad [$iterm getInst]
+        }
+      }
+      if {$pad eq ""} {
+        break
+      }
+      set below [[$pad findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$below getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $pad
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $below
+      incr removed
+      set mean [mean_arrival [sinks_below $net] slow]
+    }
+    puts [format "%-12s mean %.1f ps before, %.1f ps after %d pads removed (target %.1f)" $name $start $mean \
+      $removed $target]
+  }
+  unpad_branch front {gate_net front} $target
+  unpad_branch back {gate_net back} $target
+  unpad_branch control {port_net ctrl_clk} $target
   pad_branch front [gate_net front] $target
   pad_branch back [gate_net back] $target
   pad_branch control [port_net ctrl_clk] $target
+
+  # Port budgets count from the mean register arrival, so they follow the
+  # balanced tree before any repair.
+  read_constraints
+  set_propagated_clock [all_clocks]
 
   # Hold with the SI pins timed, then whatever setup the new cells cost
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0 -verbose
+
+  # Slew on routed wires
+  # A scan link that routes around the stage block can pass the 320 ps limit
+  # at SS, though global route repair left it a fifth under. The driver of
+  # every net within a tenth of the limit takes the next drive strength.
+  # repair_design stops here on nets whose global routes the router's
+  # patches have changed (RSZ-0074).
+  set_max_transition 288 [current_design]
+  set drivers {}
+  foreach line [split [capture_report {report_check_types -max_slew -violators}] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $drivers {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_.*)$} $name -> stem size flavour]} {
+      puts "slew: no larger size of $name"
+      continue
+    }
+    set bigger ""
+    for {set next [expr {$size + 1}]} {$next <= 16 && $bigger eq ""} {incr next} {
+      set master [[ord::get_db] findMaster $stem$next$flavour]
+      if {$master ne "NULL"} {
+        set bigger $master
+      }
+    }
+    if {$bigger eq ""} {
+      puts "slew: no larger size of $name"
+      continue
+    }
+    puts "slew: [$inst getName] from $name to [$bigger getName]"
+    $inst swapMaster $bigger
+  }
+  set_max_transition 320 [current_design]
 } else {
   # The lane synchronizers' D inputs in shift, as after the clock tree
   set delay_master HB4xp67_ASAP7_75t_R
   source $::env(FLOW_DIR)/top/lane_hold.tcl
   unset_case_analysis [get_ports scan_en]
-  lassign [pad_lane_hold [lane_core_endpoints] 5.0 4 eco_shift_hold {}] added lines
+  lassign [pad_lane_hold [lane_core_endpoints] 5.0 16 eco_shift_hold {}] added lines
   set_case_analysis 1 [get_ports scan_en]
   append report "core D inputs fed by lane registers, extracted wires, hold slack before and after (ps)\n$lines"
   append report "delay cells $added\n"
+
+  # AXI4-Lite inputs in shift
+  # Their budgets count from the register nearest the mean scan clock
+  # arrival. Sign-off, with one corner loaded, picks that register at FF, and
+  # this session, with both, picks one that the fast corner reaches about
+  # 10 ps later (run r13: +8.0 ps here, -2.5 ps at sign-off). So the control
+  # registers take delay cells up to a 20 ps margin. In func they have a
+  # ctrl_clk period and an 800 ps input budget.
+  set control_endpoints {}
+  foreach inst [[block] getInsts] {
+    if {[string match u_regs.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend control_endpoints "[$inst getName]/D"
+    }
+  }
+  lassign [pad_lane_hold $control_endpoints 20.0 4 eco_control_hold {}] control_added control_lines
+  append report "control register D inputs, shift mode, hold slack before and after (ps)\n$control_lines"
+  append report "delay cells $control_added\n"
 
   # The shift paths from the scan ports and along the chains, which count
   # from other clock arrivals in shift than in func

@@ -1,4 +1,4 @@
-# Core registers that lane registers feed, and delay cells at their D inputs for shift-mode hold
+# Core registers that lane registers feed, and delay cells on the lane side of their D inputs for shift-mode hold
 
 proc stops_path {inst} {
   set master [$inst getMaster]
@@ -65,10 +65,106 @@ proc hold_slack {pin} {
   return $slack
 }
 
-# Delay cells beside each D input until its hold slack reaches the margin.
-# The update command refreshes parasitics after each cell. Returns the count
-# of cells and one report line for each input that needed them.
+# Nets that only lane registers drive through logic. Everything else that
+# launches data (other registers, latches, macros, the stage block and the
+# input ports) marks its fanout as shared.
+proc forward_nets {starts} {
+  set seen [dict create]
+  set nets {}
+  foreach net $starts {
+    if {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      lappend nets $net
+    }
+  }
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal] || [stops_path [$iterm getInst]]} {
+        continue
+      }
+      foreach term [[$iterm getInst] getITerms] {
+        set next [$term getNet]
+        if {[$term isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+proc lane_only_nets {} {
+  set lane_registers [dict create]
+  foreach lane {0 1 2} {
+    foreach pin [sinks_below [[[block] findBTerm lane${lane}_strobe] getNet]] {
+      dict set lane_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  set lane_starts {}
+  set other_starts {}
+  foreach inst [[block] getInsts] {
+    if {![stops_path $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[dict exists $lane_registers [$inst getName]]} {
+        lappend lane_starts [$iterm getNet]
+      } else {
+        lappend other_starts [$iterm getNet]
+      }
+    }
+  }
+  foreach port [[block] getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [[$port getNet] getSigType] eq "SIGNAL"} {
+      lappend other_starts [$port getNet]
+    }
+  }
+  set shared [forward_nets $other_starts]
+  set lane_only [dict create]
+  dict for {name flag} [forward_nets $lane_starts] {
+    if {![dict exists $shared $name]} {
+      dict set lane_only $name 1
+    }
+  }
+  return $lane_only
+}
+
+# The last input pin on the worst hold path into a D input whose net only
+# lane registers drive: the lane side of the gate where the lane data meet
+# core signals, or the D input itself.
+proc lane_side_pin {pin lane_only} {
+  set ends [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return $pin
+  }
+  set found ""
+  foreach point [lrange [get_property [lindex $ends 0] points] 1 end] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "input"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $point_pin] getNet]
+    if {$net ne "NULL" && [dict exists $lane_only [$net getName]]} {
+      set found $point_pin
+    }
+  }
+  if {$found eq ""} {
+    return $pin
+  }
+  return $found
+}
+
+# Delay cells for each D input until its hold slack reaches the margin. Each
+# goes on the lane side of the worst path, so that the core paths into the
+# same D input, such as a read pointer's, see none of them. The update
+# command refreshes parasitics after each cell. Returns the count of cells
+# and one report line for each input that needed them.
 proc pad_lane_hold {endpoints margin max_cells prefix update} {
+  set lane_only [lane_only_nets]
   set added 0
   set report ""
   foreach name $endpoints {
@@ -79,15 +175,21 @@ proc pad_lane_hold {endpoints margin max_cells prefix update} {
     }
     set slack $before
     set count 0
-    set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {microns $value}]
+    set at_d 0
     while {$slack < $margin && $count < $max_cells} {
-      insert_buffer -buffer_cell $::delay_master -load_pins $pin -location $location \
+      set load [lane_side_pin $pin $lane_only]
+      if {$load eq $pin} {
+        incr at_d
+      }
+      set location [lmap value [[sta::sta_to_db_inst [$load instance]] getLocation] {microns $value}]
+      insert_buffer -buffer_cell $::delay_master -load_pins $load -location $location \
         -buffer_name ${prefix}_[incr added] -net_name ${prefix}_net_$added
+      dict set lane_only ${prefix}_net_$added 1
       incr count
       eval $update
       set slack [hold_slack $pin]
     }
-    append report [format "%-64s %8.1f %8.1f  %2d cells\n" $name $before $slack $count]
+    append report [format "%-64s %8.1f %8.1f  %2d cells, %2d at D\n" $name $before $slack $count $at_d]
     if {$slack < $margin} {
       puts "warning: $name still at [format %.1f $slack] ps after $count delay cells"
     }

@@ -22,17 +22,20 @@ estimate_parasitics -placement
 # The functional repair cannot see them, since they are asynchronous in func,
 # and with scan_en held at 1 the flow's timer drops their D checks, so
 # scan_en is left free here. Each core D input in the fanout of a lane
-# register gets delay cells beside its register until its hold slack
-# reaches the margin at both corners. In func these paths keep their
-# one-period bound, or more than 300 ps of setup slack for the aligner.
+# register gets delay cells on the lane side of its cone until its hold
+# slack reaches the margin at both corners, so core paths into the same
+# input keep their setup. In func the lane paths keep their one-period
+# bound, or more than 300 ps of setup slack for the aligner.
 unset_case_analysis [get_ports scan_en]
 set hold_margin 15.0
 set delay_master HB4xp67_ASAP7_75t_R
-set max_cells 8
+set max_cells 32
 
 source $::env(FLOW_DIR)/top/lane_hold.tcl
 set endpoints [lane_core_endpoints]
-lassign [pad_lane_hold $endpoints $hold_margin $max_cells shift_hold {estimate_parasitics -placement}] added lines
+# The new cells are timed without wires until the estimate after legalizing,
+# which can only add to their delay.
+lassign [pad_lane_hold $endpoints $hold_margin $max_cells shift_hold {}] added lines
 set report "core D inputs fed by lane registers, shift mode, hold slack before and after (ps)\n$lines"
 append report "endpoints [llength $endpoints], delay cells $added\n"
 puts $report
