@@ -110,9 +110,54 @@ testbench run or flow run that covers the case. A second review of the plan adde
 Review of the built design
 --------------------------
 
-This section holds the findings against the integration notes (:doc:`integration`) and the plan's built size,
-checked against the design as built with ``STAGES`` = 1, the stage block of run r06 and the top of run r10. Each
-finding takes one row in the columns of the table above.
+The built design (``STAGES`` = 1, the stage block of run r06) was checked again once sign-off could judge the top's
+power and drop. Each finding below changed the layout, the flow or a project check, and names the run that covers
+it. Runs r12 and r13 are recorded in ``runs/``.
 
-.. Findings of this review: one list-table row per finding, with the columns Id, Failing case, Severity, Fix and
-   Covered by, as in the table above.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Sign-off draws the stage block's 62.7 mW from the middle of each of its M6 supply pins, about 3 mA a pin, and
+       the nearest M7 straps stood 5.3 um away. The top's drop was 3.50% on VDD and 3.33% on VSS (limit 1.5%).
+     - serious
+     - A VSS and a VDD strap on M7 meet at the block's centre line, 0.608 um wide (the widest M7 the rules allow), and
+       M8 runs at a 5.4 um pitch.
+     - sign-off ``ir`` of r12 and r13 (1.14%), DRC clean
+   * - B2
+     - The tree builder legalized its upper front buffers into the west channel, so twelve north-channel leaves were
+       reached out west and back, 40 ps after their branch once routed. Core insertion was 358.5 ps at SS (limit
+       350 ps), and with an SLVT tree the core skew at FF reached 88.5 ps (limit 80 ps).
+     - serious
+     - Core and control trees in SLVT; those leaves hang on their gate behind one shared pad chain; branches aim at
+       the block's mean register arrival, which the stage's slow view writes, not at its latest register.
+     - ``scripts/clock_skew`` on r13 (323.0 ps, skew 66.2 ps at SS and 46.8 ps at FF)
+   * - B3
+     - Shift-mode delay cells sat on aligner D inputs that the lane read pointers also reach, three HB4 cells on one
+       path: func setup -11.4 ps at SS.
+     - moderate
+     - The cells go on the lane side of each cone, at the last net that only lane registers drive.
+     - sign-off ``slack`` of r13
+   * - B4
+     - ``write_timing_model`` counted each input driver's delay into the block's arcs (up to 17 ps at SS), and an
+       undriven clock pin made the first tree buffer about 10 ps too fast. The top was timed against those views.
+     - moderate
+     - Each input keeps its driver's transition without its delay while a view is written.
+     - ``scripts/liberty_check`` (fails on a view written the old way)
+   * - B5
+     - The idle ratio ran the stopped strobe trees at their clock rate and counted every net's first traced value as
+       a toggle, 3.75% instead of 2.93%.
+     - minor
+     - No clocks are defined in the power session, as in sign-off's, and two traces from time zero are subtracted.
+     - ``scripts/idle_ratio`` on r12 (agrees with sign-off's power within 0.25% per level)
+   * - B6
+     - None of the project's own checks had been seen to fail.
+     - moderate
+     - A planted fault for each, run by sign-off's ``faults`` check.
+     - ``signoff run --release`` of the release build
