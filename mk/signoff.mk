@@ -1,9 +1,9 @@
 # Whole sign-off from a clean checkout: both levels to GDS, sign-off at each level, the project's own checks and the
 # hand-off views
 
-# The top's back end reads the routed stage block
+# The top's back end reads the routed stage block and its views of every corner, so they are built ahead of it
 ROUTED_STAGE = TOP_STAGE_LEF=$(STAGE_VIEWS)/grenadier_stage.lef TOP_STAGE_LIB=$(STAGE_VIEWS)/grenadier_stage_ss.lib
-SIGNOFF_STEPS := stage-signoff top-signoff scan-shift xcheck figures handoff
+SIGNOFF_STEPS := stage-signoff stage-views top-signoff scan-shift xcheck figures handoff
 
 .PHONY: signoff scan-shift xcheck
 
