@@ -149,6 +149,26 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 
      - 
      - :doc:`r08_top_rebuilt`
+   * - r12
+     - top, one stage
+     - SLVT core tree, straps at the block's centre line, routed, sign-off
+     - -11.4
+     - -27
+     - +5.0
+     - 0
+     - 0
+     - 1,631
+     - :doc:`r12_top_closure`
+   * - r13
+     - top, one stage
+     - late leaves on their gate, mean-arrival target, lane-side shift hold, routed, SIGNOFF PASS
+     - 0 (+78.4 without latch borrowing)
+     - 0
+     - +0.4 (shift, FF)
+     - 0
+     - 0
+     - 1,656
+     - :doc:`r12_top_closure`
 
 RTL freeze
 ----------
