@@ -100,7 +100,8 @@ $(eval $(call step,STAGE,stitch,dplace,flow/scan_stitch.tcl))
 $(eval $(call step,STAGE,scan_repair,stitch,flow/scan_repair.tcl))
 $(eval $(call step,STAGE,scan_place,scan_repair,flow/detail_place.tcl))
 
-$(eval $(call step,TOP,floorplan,,flow/top/floorplan.tcl,$(TOP_DIR)/synth/1_2_yosys.v $(TOP_SDC) $(TOP_STAGE_LEF)))
+# The top's outline is sized from the stage block's placement report
+$(eval $(call step,TOP,floorplan,,flow/top/floorplan.tcl,$(TOP_DIR)/synth/1_2_yosys.v $(TOP_SDC) $(TOP_STAGE_LEF) $(STAGE_DIR)/reports/setup_paths.txt))
 $(eval $(call step,TOP,macros,floorplan,flow/top/macros.tcl))
 $(eval $(call step,TOP,pins,macros,flow/top/pins.tcl))
 $(eval $(call step,TOP,taps,pins,flow/tapcell.tcl))
