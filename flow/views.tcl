@@ -78,9 +78,13 @@ foreach clock [all_clocks] {
   }
 }
 
+write_timing_model -library_name $::env(DESIGN)_$view $views_dir/$::env(DESIGN)_$view.lib
+
 # Mean clock arrival at the registers
 # The top pads its own branches to the block pin's arrival plus this mean.
 # The model's max_clock_tree_path is the latest register, about 20 ps later.
+# It comes after the model, since querying arrivals ahead of
+# write_timing_model made every output arc about 7% too long.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -95,5 +99,3 @@ set channel [open $views_dir/$::env(DESIGN)_${view}_clock.txt w]
 puts $channel [format "mean_register_arrival_ps %.2f registers %d" \
   [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 close $channel
-
-write_timing_model -library_name $::env(DESIGN)_$view $views_dir/$::env(DESIGN)_$view.lib
