@@ -169,6 +169,16 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656
      - :doc:`r12_top_closure`
+   * - r14
+     - both, release 1.0
+     - clean clone to GDS, sign-off, project checks and hand-off views; reproduces r06 and r13
+     - 0 (top), +14.1 (stage)
+     - 0
+     - +0.4 (top, shift, FF)
+     - 0
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r14_release`
 
 RTL freeze
 ----------
