@@ -98,7 +98,7 @@ the model. ``make handoff`` from 0ca0fab on the same build rewrote the stage's a
 
 The mean register arrival that the top's tree aims at is the same from either script (198.02 ps at SS). The stage
 views of 454d860, against which the top of r14 was built and signed off, carry the fault at the block's outputs:
-a sign-off of the top of r14 against the stage views of 0ca0fab gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and passes every timing check.
+a sign-off of the top of r14 against the stage views of 0ca0fab gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and its whole sign-off passes again (SIGNOFF PASS, 31 checks).
 
 Figures
 -------

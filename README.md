@@ -34,7 +34,7 @@ inputs are the same in both commits, and r14 reproduced runs r06 (stage) and r13
   AXI4-Lite output arc of the top's models was 14 to 34 ps longer than flat timing (282 arcs). The cause was a query
   of the registers' clock arrivals that `flow/views.tcl` ran ahead of `write_timing_model`. Commit 0ca0fab moves it
   after the model, and `make handoff` from 0ca0fab on the same build then passed. The stage block's views of 454d860,
-  which the top was built and signed off against, carry the same fault at the block's outputs. Signed off again against the stage views of 0ca0fab, the top of r14 gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and passes every timing check.
+  which the top was built and signed off against, carry the same fault at the block's outputs. Signed off again against the stage views of 0ca0fab, the top of r14 gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and its whole sign-off passes again (SIGNOFF PASS, 31 checks).
 
 Things to know about these results:
 
