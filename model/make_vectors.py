@@ -119,6 +119,13 @@ def realistic_config(family):
     return (band, scale, band, scale)
 
 
+def low_pass_config(family):
+    """The band of realistic_config widened down to DC, which puts bin 0 into the estimate."""
+    band, scale, _, _ = realistic_config(family)
+    band &= 0xFF00
+    return (band, scale, band, scale)
+
+
 def make_configs():
     # Stage 1 keeps every bin but DC at full scale, so the spike block's estimate drives its output into
     # saturation. Stage 2, built only with two stages, keeps every bin at a large scale.
@@ -128,6 +135,7 @@ def make_configs():
         realistic_config(FAMILIES["A"]),
         realistic_config(FAMILIES["B"]),
         narrow,
+        low_pass_config(FAMILIES["A"]),
     ]
 
 
@@ -183,8 +191,10 @@ J    S1_BAND   S1_SCALE  S2_BAND   S2_SCALE
 Configuration 0 is the reset state, in which the output equals the input. Configurations 1 and 2 cancel
 the beat term of blocks of family A and B. Their band covers the field's bins with a guard of
 {GUARD_BINS} bins, and their scale is 2^24 divided by the carrier level. Configuration 3 keeps every bin
-but DC at full scale in stage 1, so the spike block saturates the output. With one stage the link's
-12-bit samples cannot saturate the window or the IFFT butterflies.
+but DC at full scale in stage 1, so the spike block saturates the output. Configuration 4 is a low-pass
+from DC with the upper edge and the scale of configuration 1. It is the only configuration in which bin 0
+enters the estimate at a scale above zero, and every block but 7 and 31 has a DC bin that changes its output.
+With one stage the link's 12-bit samples cannot saturate the window or the IFFT butterflies.
 
 Blocks
 ------

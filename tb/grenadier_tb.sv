@@ -5,7 +5,7 @@
 module grenadier_tb;
 
   localparam int NB = 64;
-  localparam int NC = 4;
+  localparam int NC = 5;
   localparam int SLOTS = 65536;
   localparam int LEAD = 24;
   localparam int JITTER_PS = 40;
@@ -123,6 +123,7 @@ module grenadier_tb;
   logic [31:0] expected1 [NB * 192];
   logic [31:0] expected2 [NB * 192];
   logic [31:0] expected3 [NB * 192];
+  logic [31:0] expected4 [NB * 192];
 
   // Run settings
   string       test_name;
@@ -253,7 +254,8 @@ module grenadier_tb;
         0: return expected0[address][15:0];
         1: return expected1[address][15:0];
         2: return expected2[address][15:0];
-        default: return expected3[address][15:0];
+        3: return expected3[address][15:0];
+        default: return expected4[address][15:0];
       endcase
     endfunction
 
@@ -280,6 +282,7 @@ module grenadier_tb;
         expected1[i] = 32'hFFFF_FFFF;
         expected2[i] = 32'hFFFF_FFFF;
         expected3[i] = 32'hFFFF_FFFF;
+        expected4[i] = 32'hFFFF_FFFF;
       end
       $readmemh({directory, "/blocks.hex"}, block_samples);
       $readmemh({directory, "/configs.hex"}, configs);
@@ -287,6 +290,7 @@ module grenadier_tb;
       $readmemh({directory, "/expected_c1.hex"}, expected1);
       $readmemh({directory, "/expected_c2.hex"}, expected2);
       $readmemh({directory, "/expected_c3.hex"}, expected3);
+      $readmemh({directory, "/expected_c4.hex"}, expected4);
 
       // A missing or short file leaves the fill pattern behind
       for (int i = 0; i < NB * 256; i++)
@@ -296,7 +300,8 @@ module grenadier_tb;
         if (configs[i] == 32'hFFFF_FFFF)
           fail($sformatf("%s/configs.hex is missing or short (line %0d)", directory, i + 1));
       for (int i = 0; i < NB * 192; i++)
-        if (expected0[i] > 32'hFFFF || expected1[i] > 32'hFFFF || expected2[i] > 32'hFFFF || expected3[i] > 32'hFFFF)
+        if (expected0[i] > 32'hFFFF || expected1[i] > 32'hFFFF || expected2[i] > 32'hFFFF || expected3[i] > 32'hFFFF
+            || expected4[i] > 32'hFFFF)
           fail($sformatf("%s/expected_c*.hex is missing or short (line %0d)", directory, i + 1));
     endtask
 
@@ -1211,14 +1216,20 @@ module grenadier_tb;
 
       // A new configuration for each block, written while earlier blocks are in the stages. Blocks 260 cycles
       // apart reach a stage before the block ahead of them leaves its mask.
+      // Every third block takes configuration 4, the only one whose band starts at bin 0 with a scale above
+      // zero, so that the DC bin of a spectrum reaches the output.
       previous = -1;
       set_enable(1'b1);
       for (int k = 0; k < 12; k++) begin
         if (k > 0)
           wait_slot(last_marker_slot + 40);
-        config_index = random_below(NC);
-        if (config_index == previous)
-          config_index = (config_index + 1) % NC;
+        if (k % 3 == 2)
+          config_index = NC - 1;
+        else begin
+          config_index = random_below(NC - 1);
+          if (config_index == previous)
+            config_index = (config_index + 1) % (NC - 1);
+        end
         previous = config_index;
         program_config(config_index, k % 2 == 1);
         if (k == 6) begin
