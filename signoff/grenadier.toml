@@ -166,12 +166,16 @@ says = "CLOCK SKEW MISSED"
 release = true
 needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
 
+# Flat timing on the final netlists with the parasitics that sign-off extracted: placement estimates of the routed
+# databases read some paths up to 93 ps short of them, so the clean copy would fail too.
 [[fault]]
 patch = "tests/faults/core_period_cut.patch"
-command = "scripts/flat_timing --top build/grenadier/final/final.odb --stage build/grenadier_stage/final/final.odb"
+command = "scripts/flat_timing --top build/grenadier/final/final.v --top-spef build/signoff/grenadier/parasitics/{corner}.spef --stage build/grenadier_stage/final/final.v --stage-spef build/signoff/grenadier_stage/parasitics/{corner}.spef"
 says = "FLAT TIMING MISSED"
 release = true
-needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
+needs = ["build/grenadier/final/final.v", "build/grenadier_stage/final/final.v",
+         "build/signoff/grenadier/parasitics/SS.spef", "build/signoff/grenadier/parasitics/FF.spef",
+         "build/signoff/grenadier_stage/parasitics/SS.spef", "build/signoff/grenadier_stage/parasitics/FF.spef"]
 
 [[fault]]
 name = "stage_slvt"
