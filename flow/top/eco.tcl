@@ -56,6 +56,20 @@ set parasitics_update {}
 set_dont_use $repair_dont_use
 global_route -start_incremental
 
+# The next drive strength of a cell's own family and flavour
+proc next_size {inst} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> stem size flavour]} {
+    return ""
+  }
+  for {set next [expr {$size + 1}]} {$next <= 16} {incr next} {
+    set master [[ord::get_db] findMaster $stem$next$flavour]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return ""
+}
+
 if {$mode eq "func"} {
   # Clock balance on routed wires
   # The placement estimate puts every clock wire on M5. The trunk to the
@@ -114,6 +128,59 @@ if {$mode eq "func"} {
   read_constraints
   set_propagated_clock [all_clocks]
 
+  # Setup from the data inputs
+  # Their budgets count from the register nearest the mean clock arrival,
+  # which this session, with both corners loaded, picks about 30 ps later
+  # than sign-off does (run r14: m_axis_tready into the TDATA registers at
+  # +31 ps here, +1.5 ps at sign-off). On each input's worst path under
+  # 60 ps at SS, every cell whose output slews over 80 ps takes the next
+  # drive strength, up to three rounds.
+  set port_lines ""
+  set resized_ports [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {[string match *_clk $name] || [string match *_strobe $name]} {
+        continue
+      }
+      set paths [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 \
+        -endpoint_path_count 1]
+      if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 60.0} {
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 80.0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set bigger [next_size $inst]
+        if {$bigger ne ""} {
+          append port_lines [format "round %d  %-20s %6.1f ps  %s from %s to %s\n" $round $name $slack \
+            [$inst getName] [[$inst getMaster] getName] [$bigger getName]]
+          $inst swapMaster $bigger
+          dict set resized_ports $name $port
+          incr resized
+        }
+      }
+    }
+    if {$resized == 0} {
+      break
+    }
+  }
+  dict for {name port} $resized_ports {
+    set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    append port_lines [format "after    %-20s %6.1f ps\n" $name [get_property $path slack]]
+  }
+  append report "input ports under 60 ps of setup at SS, drivers over 80 ps of slew resized\n$port_lines"
+
   # Hold with the SI pins timed, then whatever setup the new cells cost
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
@@ -140,23 +207,12 @@ if {$mode eq "func"} {
     }
   }
   foreach inst $drivers {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_.*)$} $name -> stem size flavour]} {
-      puts "slew: no larger size of $name"
-      continue
-    }
-    set bigger ""
-    for {set next [expr {$size + 1}]} {$next <= 16 && $bigger eq ""} {incr next} {
-      set master [[ord::get_db] findMaster $stem$next$flavour]
-      if {$master ne "NULL"} {
-        set bigger $master
-      }
-    }
+    set bigger [next_size $inst]
     if {$bigger eq ""} {
-      puts "slew: no larger size of $name"
+      puts "slew: no larger size of [[$inst getMaster] getName]"
       continue
     }
-    puts "slew: [$inst getName] from $name to [$bigger getName]"
+    puts "slew: [$inst getName] from [[$inst getMaster] getName] to [$bigger getName]"
     $inst swapMaster $bigger
   }
   set_max_transition 320 [current_design]
@@ -186,6 +242,47 @@ if {$mode eq "func"} {
   lassign [pad_lane_hold $control_endpoints 20.0 4 eco_control_hold {}] control_added control_lines
   append report "control register D inputs, shift mode, hold slack before and after (ps)\n$control_lines"
   append report "delay cells $control_added\n"
+
+  # Scan inputs in shift
+  # Their budgets count from the same register as the AXI4-Lite inputs', so
+  # this session reads them late in the same way (run r14: scan_in[6] into
+  # u_front_end.u_lane2.write_pointer[1] at +11 ps here, +0.4 ps at sign-off
+  # at FF). The first register of each top chain takes delay cells on its
+  # scan input up to the same 20 ps margin. The scan input is used in shift
+  # alone, so func paths see none of them.
+  set scan_endpoints {}
+  foreach port [[block] getBTerms] {
+    if {![string match scan_in* [$port getName]] || [$port getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[stops_path $load]} {
+          if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$load getMaster] getName]]} {
+            lappend scan_endpoints "[$load getName]/SI"
+          }
+          continue
+        }
+        foreach term [$load getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $scan_endpoints] == 0} {
+    error "no register behind the scan inputs"
+  }
+  lassign [pad_lane_hold $scan_endpoints 20.0 4 eco_scan_hold {}] scan_added scan_lines
+  append report "first scan inputs of the top chains, shift mode, hold slack before and after (ps)\n$scan_lines"
+  append report "scan inputs [llength $scan_endpoints], delay cells $scan_added\n"
 
   # The shift paths from the scan ports and along the chains, which count
   # from other clock arrivals in shift than in func
