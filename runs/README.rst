@@ -162,7 +162,7 @@ stage's placed database, so top-level figures that cross the block are estimates
    * - r13
      - top, one stage
      - late leaves on their gate, mean-arrival target, lane-side shift hold, routed, SIGNOFF PASS
-     - 0 (+78.4 without latch borrowing)
+     - 0 (+1.5 without latch borrowing)
      - 0
      - +0.4 (shift, FF)
      - 0

@@ -98,13 +98,18 @@ the model. ``make handoff`` from 0ca0fab on the same build rewrote the stage's a
 
 The mean register arrival that the top's tree aims at is the same from either script (198.02 ps at SS). The stage
 views of 454d860, against which the top of r14 was built and signed off, carry the fault at the block's outputs:
-a sign-off of the top of r14 against the stage views of 0ca0fab gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and its whole sign-off passes again (SIGNOFF PASS, 31 checks).
+a sign-off of the top of r14 against the stage views of 0ca0fab gives the same worst slacks (+1.5 ps of setup in func at SS, from ``m_axis_tready`` into the TDATA registers, and +0.4 ps of hold in shift at FF) and its whole sign-off passes again (SIGNOFF PASS, 31 checks).
 
 Figures
 -------
 
 Every figure of the README's table comes from r14. The sign-off excerpts are in ``runs/excerpts/`` and the
 layout pictures in ``runs/figures/``, drawn from r14's GDS.
+
+The top's func setup at SS was first quoted here as +78.4 ps. That figure is the worst slack of the lane
+crossings' max-delay group, the first group of sign-off's setup report. Over every endpoint the worst is +1.5 ps,
+from ``m_axis_tready`` into the TDATA registers (``timing/func/SS/sta.tsv`` of the top's sign-off), and it was
+corrected after the run.
 
 Not checked
 -----------
