@@ -56,6 +56,8 @@ set parasitics_update {}
 set_dont_use $repair_dont_use
 global_route -start_incremental
 
+set moved [dict create]
+
 # The next drive strength of a cell's own family and flavour
 proc next_size {inst} {
   if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> stem size flavour]} {
@@ -216,6 +218,44 @@ if {$mode eq "func"} {
     $inst swapMaster $bigger
   }
   set_max_transition 320 [current_design]
+
+  # Output buffers at their pins
+  # The Liberty model takes the wire from an output's last buffer to its pin
+  # as a load, without its resistance. With the buffers where placement left
+  # them, up to 44 um from their pins along the channel above the stage
+  # block, the hand-off model read an AXI4-Lite read data output 4.8 ps
+  # faster than flat timing at FF (run r15). Every output buffer further
+  # than 5 um from its pin moves to the rows beside the pin, and the
+  # register side takes the long wire.
+  set core [[block] getCoreArea]
+  set moved_lines ""
+  foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$port getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+    if {$distance <= 5.0} {
+      continue
+    }
+    $inst setLocation $x $y
+    dict set moved [$inst getName] 1
+    append moved_lines [format "%-20s %-32s %6.1f um\n" [$port getName] [$inst getName] $distance]
+  }
+  append report "output buffers moved to their pins\n$moved_lines"
 } else {
   # The lane synchronizers' D inputs in shift, as after the clock tree
   set delay_master HB4xp67_ASAP7_75t_R
@@ -289,11 +329,11 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 }
 
-# Only new and resized cells move while legalizing
+# Only new, resized and moved cells move while legalizing
 set locked {}
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] &&
-      [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+      [dict get $masters [$inst getName]] eq [[$inst getMaster] getName] && ![dict exists $moved [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
