@@ -166,16 +166,17 @@ says = "CLOCK SKEW MISSED"
 release = true
 needs = ["build/grenadier/final/final.odb", "build/grenadier_stage/final/final.odb"]
 
-# Flat timing on the final netlists with the parasitics that sign-off extracted: placement estimates of the routed
-# databases read some paths up to 93 ps short of them, so the clean copy would fail too.
+# Flat timing on the hand-off netlist and SPEF of the top and the stage block's routed netlist and view SPEF, the
+# inputs of scripts/liberty_check. Placement estimates of the routed databases read some paths up to 93 ps short,
+# so the clean copy would fail too, and sign-off's own parasitics are not in the copies that faults get. The kit
+# has one set of extraction rules, so the SS file serves both corners.
 [[fault]]
 patch = "tests/faults/core_period_cut.patch"
-command = "scripts/flat_timing --top build/grenadier/final/final.v --top-spef build/signoff/grenadier/parasitics/{corner}.spef --stage build/grenadier_stage/final/final.v --stage-spef build/signoff/grenadier_stage/parasitics/{corner}.spef"
+command = "scripts/flat_timing --top build/handoff/grenadier/grenadier.v --top-spef build/handoff/grenadier/grenadier_ss.spef --stage build/grenadier_stage/final/final.v --stage-spef build/grenadier_stage/views/grenadier_stage_ss.spef"
 says = "FLAT TIMING MISSED"
 release = true
-needs = ["build/grenadier/final/final.v", "build/grenadier_stage/final/final.v",
-         "build/signoff/grenadier/parasitics/SS.spef", "build/signoff/grenadier/parasitics/FF.spef",
-         "build/signoff/grenadier_stage/parasitics/SS.spef", "build/signoff/grenadier_stage/parasitics/FF.spef"]
+needs = ["build/handoff/grenadier/grenadier.v", "build/handoff/grenadier/grenadier_ss.spef",
+         "build/grenadier_stage/final/final.v", "build/grenadier_stage/views/grenadier_stage_ss.spef"]
 
 [[fault]]
 name = "stage_slvt"
