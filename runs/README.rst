@@ -179,6 +179,47 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656 (top), 7,167 (stage)
      - :doc:`r14_release`
+   * - r15
+     - both
+     - clean clone to GDS and hand-off views; top against the corrected stage views, scan inputs padded; a stale
+       pending row failed the top's sign-off and one hand-off arc missed by 0.1 ps
+     - 0 (top), +14.1 (stage)
+     - 0
+     - +5.0 (top, shift, FF)
+     - 0
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r18_release`
+   * - r16
+     - stage
+     - clean clone with the pending row closed; stopped during the stage's sign-off for the output-buffer fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r18_release`
+   * - r17
+     - both
+     - clean clone, output buffers beside their pins; every step passed
+     - 0 (top), +14.1 (stage)
+     - 0
+     - +5.0 (top, shift, FF)
+     - 0
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r18_release`
+   * - r18
+     - both, release 1.0
+     - clean clone to GDS, sign-off, project checks and hand-off views, ``--release`` at both levels; reproduces r17
+     - 0 (top, +17.6 without latch borrowing), +14.1 (stage)
+     - 0
+     - +5.0 (top, shift, FF)
+     - 0
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r18_release`
 
 RTL freeze
 ----------

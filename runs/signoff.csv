@@ -6,20 +6,20 @@ grenadier,bench_idle_start_ns,112
 grenadier,bench_latency_cycles,621
 grenadier,bench_steady_end_ns,10020
 grenadier,bench_steady_start_ns,689
-grenadier,cell_area_um2,1656.35
+grenadier,cell_area_um2,1655.88
 grenadier,core_area_um2,20393.9
 grenadier,die_area_um2,21052.9
 grenadier,die_aspect,1.97906
 grenadier,excepted_endpoints,200
 grenadier,exceptions,8
-grenadier,hold_slack_ns,0.000428
+grenadier,hold_slack_ns,0.005011
 grenadier,max_delays_ns,1.68889
 grenadier,period_ns,0.88889
-grenadier,power_mw,79.357
+grenadier,power_mw,79.2922
 grenadier,setup_slack_ns,0
 grenadier,synth_cells,10357
-grenadier,timed_endpoints,8658
-grenadier,wire_length_um,77708.1
+grenadier,timed_endpoints,8660
+grenadier,wire_length_um,77828.9
 grenadier_stage,bench_cycles,11859
 grenadier_stage,bench_cycles_per_block,256
 grenadier_stage,bench_idle_end_ns,2779

@@ -7,100 +7,89 @@ IFFT, and a unit that squares, scales and subtracts the estimate from the replay
 on a 16-bit AXI4-Stream port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz
 core clock, from hand-written Verilog through OpenROAD-flow-scripts synthesis and our own Tcl stages.
 
-![Routed top level, release run r14: replay SRAMs at the west, the stage block in the middle, M8 and M9 supply straps over the die](runs/figures/grenadier_routed.png)
+![Routed top level, release run r18: replay SRAMs at the west, the stage block in the middle, M8 and M9 supply straps over the die](runs/figures/grenadier_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), and the review findings with their
 fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
-**Status: both levels are signed off (SIGNOFF PASS). The top does not yet meet the release bars, because two of its planted faults could not be judged (see below).** Release run r14 rebuilt both levels to GDS from a fresh clone with an empty
-`build/` and gave SIGNOFF PASS at each. `make signoff` built the stage block and signed it off on commit b6983b8,
-then stopped at the top's floorplan, which needed the stage's placement report. Commit 454d860 adds that
-prerequisite and changes nothing else. `make signoff` then went on in the same clone on 454d860 with the stage's
-sign-off step left out, since it had just passed on the same build (about 80 minutes of `make signoff` in all, on 8 threads). The stage's
-inputs are the same in both commits, and r14 reproduced runs r06 (stage) and r13 (top) figure for figure.
+**Status: release 1.0. Both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
+`build/` (linked under `/var/cache`), on 8 threads. It rebuilt both levels from RTL to GDS, signed off each level,
+ran the scan shift simulation, the four-state reset check, the six figure scripts and `make handoff`, and every
+step passed. `signoff run --release` then ran at each level on that build.
 
 - `grenadier_stage`: SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, goals.
+  `--release`: SIGNOFF PASS, both planted faults caught.
 - `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
-  antenna, rebuilt.
-- `signoff run --release` on the same build: SIGNOFF PASS for `grenadier_stage` (both of its planted faults
-  caught). For `grenadier` it gave **SIGNOFF FAIL**: every check passed except `faults`, where 6 of the 8 planted
-  faults were caught and two could not be judged. The clean command of `core_period_cut` times the routed
-  databases with placement estimates and fails without the fault, a defect of that fault entry. The build of
-  `stage_gate_open` found no final database, because the top's build folder was being rebuilt by hand at the time.
-  Both stand in `signoff/pending`.
-- The scan shift simulation, the four-state reset check and the six figure scripts below pass on that build.
-- `make handoff` on 454d860 wrote the views, and `scripts/liberty_check` **failed** on them: every stream and
-  AXI4-Lite output arc of the top's models was 14 to 34 ps longer than flat timing (282 arcs). The cause was a query
-  of the registers' clock arrivals that `flow/views.tcl` ran ahead of `write_timing_model`. Commit 0ca0fab moves it
-  after the model, and `make handoff` from 0ca0fab on the same build then passed. The stage block's views of 454d860,
-  which the top was built and signed off against, carry the same fault at the block's outputs. Signed off again against the stage views of 0ca0fab, the top of r14 gives the same worst slacks (+78.4 ps of setup in func at SS, +0.4 ps of hold in shift at FF) and its whole sign-off passes again (SIGNOFF PASS, 31 checks).
+  antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
+- `signoff/pending` is empty.
+- The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
+  them.
 
 Things to know about these results:
 
 - Figures at the stage's register files and the top's replay SRAMs rest on abstract views with typical-only timing
   and the power that the specification assigns, so they are estimates there. Sign-off says so in its notes.
 - ASAP7 has no LVS deck, so sign-off's `lvs` traces the GDS's metal and vias to the cells' pins and extracts no
-  devices. Its `drc` ran the kit's deck on a sample of windows (47 of the top's 231, 36 of the stage's 153, the
-  default draw). The kit has no antenna rules, so `antenna` is not applicable.
-- The thinnest margin is shift-mode hold at FF on the top, +0.4 ps from `scan_in[6]` into an always-on register. The
-  routed ECO's two-corner session reads the scan inputs' budgets about 8 ps later than sign-off does; the control
-  registers are padded to 20 ps for that reason, and the scan inputs are not.
+  devices. Its `drc` ran the kit's deck on a sample of windows (sign-off's default draw). The kit has no antenna
+  rules, so `antenna` is not applicable.
+- The thinnest margins are hold at FF: +5.0 ps in shift mode at the top, from a lane FIFO register into the aligner,
+  +6.7 ps in func at the top and +6.4 ps in the stage block. The constraints' 8 ps of hold uncertainty is already counted in them.
+- At the top, sign-off's setup slack is 0 in every mode and corner because the scan lockup latches borrow. On the
+  paths without borrowing the worst is +17.6 ps at SS in func, from `scan_in[7]` into a status counter's scan input.
 - RTL freeze: the RTL of commit 14b1228 (`rtl/` has not changed since) is frozen. The outline at freeze is in
   [runs/](runs/README.rst).
 
 ## Targets and results
 
-Every figure comes from release run r14 on commit 454d860. Slack is from `signoff run` (extracted wires, 5% OCV,
-30 ps setup uncertainty); a setup of 0 at the top means that no endpoint misses while the scan lockup latches borrow.
+Every figure comes from release run r18 on commit 75e83d3. Slack is from `signoff run` (extracted wires, 5% OCV,
+30 ps setup uncertainty, 8 ps hold uncertainty).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 256 cycles per block | 256 | bench `workload`, top sign-off |
 | Latency, marker to first kept sample | 1,300 cycles | 621 | bench `workload`, top sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% (two control survivors, listed in `tb/README.rst`) | top sign-off |
-| Coverage, lines / branches | 90% / 90% | passes (10 of 10 items) | top sign-off; also in CI |
+| Mutants caught, all / control | 85% / 70% | top 100% / 90% (two control survivors); stage 96.7% / 100% (one survivor); all listed in `tb/README.rst` | sign-off of each level |
+| Coverage, lines / branches | 90% / 90% | top 100% / 99.8%, stage 100% / 96.7% | sign-off of each level; also in CI |
 | Cells, all levels | about 52,000 | 59,988 (50,563 in the stage block, 9,425 at the top) | top sign-off |
 | Die area and aspect of the top | at most 21,060 um², 1.95 to 2.05 | 21,053 um² (204.12 x 103.14 um), 1.98 | top sign-off, goals |
 | Stage: setup / hold, func | 0 ps | +14.1 ps (SS) / +6.4 ps (FF) | stage sign-off |
 | Stage: static drop | 0.5% | 0.33% | stage sign-off |
 | Stage: power on the workload | | 62.7 mW, 30.8 mW of it register files (estimate) | stage sign-off |
-| Top: setup, func and shift, SS TT FF | 0 ps | met everywhere; +78.4 ps at SS in func on paths without latch borrowing | top sign-off |
-| Top: hold, func | 0 ps | +18.4 ps (SS), +7.2 ps (FF) | top sign-off |
-| Top: hold, shift | 0 ps | +18.4 ps (SS), +0.4 ps (FF) | top sign-off |
+| Top: setup, func and shift, SS TT FF | 0 ps | met everywhere; +17.6 ps at SS in func on paths without latch borrowing | top sign-off |
+| Top: hold, func | 0 ps | +29.7 ps (SS), +6.7 ps (FF) | top sign-off |
+| Top: hold, shift | 0 ps | +29.7 ps (SS), +5.0 ps (FF) | top sign-off |
 | Top: static drop per rail | 1.5% | 1.14% | top sign-off |
-| Top: power on the workload, both levels | | 79.4 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
+| Top: power on the workload, both levels | | 79.3 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
 | Router violations, DRC, LVS, both levels | clean | 0, clean, clean (DRC on sampled windows, LVS traced to cell pins) | both sign-offs |
-| Top: clock slew at TT | 60 ps | 52.1 ps | top sign-off |
-| Core skew over both levels | 80 ps | 66.2 ps (SS), 46.8 ps (FF) | `scripts/clock_skew` |
-| Core insertion, root gates included, 5% late derate | 350 ps | 323.0 ps at SS | `scripts/clock_skew` |
-| Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | at most 48.0 ps / 6.4, 7.5, 8.9 ps per lane at SS | `scripts/strobe_spread` |
-| Idle standard-cell power | 15% of full load | 2.92% (1.11 over 38.1 mW at TT, sign-off's window and SPEF); 1.40% of the 79.2 mW full load | `scripts/idle_ratio` |
-| SLVT share of cells | 25% | 0.37% (225 of 61,316) | `scripts/slvt_share` |
+| Top: clock slew at TT | 60 ps | 54.0 ps | top sign-off |
+| Core skew over both levels | 80 ps | 51.2 ps (SS), 49.3 ps (FF) | `scripts/clock_skew` |
+| Core insertion, root gates included, 5% late derate | 350 ps | 322.9 ps at SS | `scripts/clock_skew` |
+| Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | at most 53.3 ps / 7.8, 6.4, 15.2 ps per lane at SS | `scripts/strobe_spread` |
+| Idle standard-cell power | 15% of full load | 2.92% (1.11 over 38.1 mW at TT, sign-off's window and SPEF); 1.41% of the 79.1 mW full load | `scripts/idle_ratio` |
+| SLVT share of cells | 25% | 0.37% (229 of 61,321) | `scripts/slvt_share` |
 | Utilization of the top's core, all levels | 54% at the floorplan | 55.7% after routing | `scripts/utilization` |
-| Flat timing across both levels, SS and FF | 0 ps | setup met; hold +18.4 ps (func, SS), +7.2 ps (func, FF), +31.2 ps (shift, SS), +9.5 ps (shift, FF) | `scripts/flat_timing` |
-| Hand-off Liberty against flat timing | 1 ps or 2% | passes with the views of commit 0ca0fab: worst +3.7 ps on a 441.8 ps arc (AXI4-Lite output at SS); failed with those of 454d860 (see Status) | `scripts/liberty_check` in `make handoff` |
-| Scan shift through both final netlists | | passes: 16 chains a level, the longest 431 (stage) and 556 (top) | `tests/scan/run.sh` in `make signoff` |
+| Flat timing across both levels, SS and FF | 0 ps | setup met; hold +28.1 ps (func, SS), +6.7 ps (func, FF), +33.1 ps (shift, SS), +8.6 ps (shift, FF) | `scripts/flat_timing` |
+| Hand-off Liberty against flat timing | 1 ps or 2% | passes: worst +0.89 ps on a 431.2 ps arc (stream output at SS) | `scripts/liberty_check` in `make handoff` |
+| Scan shift through both final netlists | | passes: 16 chains a level, the longest 431 (stage) and 557 (top) | `tests/scan/run.sh` in `make signoff` |
 | Four-state reset check | | passes: 13 control outputs known within 615 core cycles of reset | `tests/xcheck/run.sh` in `make signoff` |
 
 ## Release 1.0
 
-Release 1.0 is commit 454d860, tagged `v1.0`. Release run r14 ([runs/r14_release.rst](runs/r14_release.rst)) built
-it from a fresh clone with an empty `build/`, as described above, and `make handoff` wrote the views in
-`build/handoff/`: the top's GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC
-of each mode, and the stage block's own views. [doc/integration.rst](doc/integration.rst) says how to use them. The
-records of that run landed after the tag, in documents only.
+Release 1.0 is commit 75e83d3, tagged `v1.0`. Release run r18 ([runs/r18_release.rst](runs/r18_release.rst)) built
+it as described above, in 74 minutes of `make signoff`, and `make handoff` wrote the views in `build/handoff/`: the
+top's GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the
+stage block's own views. [doc/integration.rst](doc/integration.rst) says how to use them. The records of the run
+landed after the tag, in documents only.
+
+An earlier candidate, commit 454d860 (run r14), carried the tag first and was withdrawn: its views script wrote
+output arcs that were too long, and two of its planted faults could not be judged. The tag was moved to 75e83d3.
 
 Open at this release:
 
-- `flow/views.tcl` of 454d860 writes models whose output arcs are too long (fixed in 0ca0fab, see Status). The
-  views in `build/handoff/` of run r14 come from 0ca0fab.
-
-- `grenadier:faults` in `signoff/pending`: the release bars at the top, with two planted faults not judged (see
-  Status).
-- The thinnest margin is +0.4 ps of shift hold at FF (see above).
-- Two mutants of the stage block survive its own sign-off's draw; one of them, in the FFT's spectrum counter, is not
-  explained (`tb/README.rst`).
+- One mutant of the stage block and two control mutants of the top survive every run; `tb/README.rst` gives the
+  reason for each.
+- The margins above are thin at FF hold, and the figures that rest on typical-only SRAM views are estimates.
 
 ## Layout of the repository
 
