@@ -1,5 +1,10 @@
 `default_nettype none
 
+// The two-stage derivative is built with GRENADIER_STAGES defined as 2.
+`ifndef GRENADIER_STAGES
+`define GRENADIER_STAGES 1
+`endif
+
 // Grenadier-SSBI top level: link front end and replay, one or two
 // cancellation stages, the output stream and the register block. The core
 // clock reaches the front, stage and back units through root clock gates;
@@ -7,7 +12,7 @@
 // ungated clock. The stages sit as hardened blocks, stage 2 fed through two
 // channel flops on its own gated clock.
 module grenadier #(
-    parameter STAGES = 1
+    parameter STAGES = `GRENADIER_STAGES
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
