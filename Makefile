@@ -165,4 +165,5 @@ include mk/ci.mk
 include mk/figures.mk
 include mk/backend.mk
 include mk/backend_top.mk
+include mk/two_stage.mk
 include mk/signoff.mk

@@ -50,17 +50,24 @@ proc area {master} {
 # The stage's die must leave the top's 8 um channels beside it in a core of
 # about 101 um, and its utilization is set by the width that the top can
 # give it. The top's 54% holds cells of both levels and every macro.
+# The derivative's square stage stands 118 um tall beside its twin in a 2:1
+# core of about 134 um, at about 66%.
 set targets {
-  grenadier_stage {top_signal_layer M6 max_die_height 84.6 utilization 0.62 utilization_band {0.58 0.66}
-                   chains 16 macros_here 4}
-  grenadier       {top_signal_layer M7 aspect 0.5 aspect_tolerance 0.01 chains 16 channel 8.0
-                   utilization 0.54 utilization_band {0.52 0.56} supply_layers {M8 M9}}
+  grenadier_stage        {kind stage top_signal_layer M6 max_die_height 84.6 utilization 0.62
+                          utilization_band {0.58 0.66} chains 16 macros_here 4}
+  grenadier_stage_square {kind stage top_signal_layer M6 max_die_height 118.1 utilization 0.66
+                          utilization_band {0.62 0.70} chains 16 macros_here 4}
+  grenadier              {kind top top_signal_layer M7 aspect 0.5 aspect_tolerance 0.01 chains 16 channel 8.0
+                          utilization 0.54 utilization_band {0.52 0.56} supply_layers {M8 M9} stage_blocks 1}
+  grenadier_two_stage    {kind top top_signal_layer M7 aspect 0.5 aspect_tolerance 0.01 chains 16 channel 8.0
+                          utilization 0.54 utilization_band {0.52 0.56} supply_layers {M8 M9} stage_blocks 2}
 }
 if {![dict exists $targets $level]} {
   puts "FAIL no targets for level $level"
   exit 2
 }
 set target [dict get $targets $level]
+set kind [dict get $target kind]
 
 set core [$block getCoreArea]
 lassign [box_microns $core] core_left core_bottom core_right core_top
@@ -154,7 +161,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {$level eq "grenadier"} {
+if {$kind eq "top"} {
   # two replay SRAMs and one block a stage, four macros in each block
   check {$stage_blocks >= 1 && [llength $macros] == 2 + $stage_blocks && $all_macros == 2 + 4 * $stage_blocks} \
     "[llength $macros] macros at this level, $stage_blocks stage blocks, $all_macros macros in all"
@@ -242,7 +249,7 @@ foreach inst $macros {
 }
 
 # data flow order at the top: replay banks, then the stages in chain order
-if {$level eq "grenadier"} {
+if {$kind eq "top"} {
   set order {}
   foreach inst $macros {
     lappend order [list [macro_role $inst] [microns [[$inst getBBox] xMin]]]
@@ -254,6 +261,24 @@ if {$level eq "grenadier"} {
     lappend planned u_stage$number
   }
   check {$roles eq $planned} "macros west to east: $roles"
+  check {$stage_blocks == [dict get $target stage_blocks]} "$stage_blocks stage blocks"
+
+  # channel between neighbouring stage blocks
+  set stage_boxes {}
+  foreach inst $macros {
+    if {[string match u_stage* [macro_role $inst]]} {
+      lappend stage_boxes [list [macro_role $inst] {*}[box_microns [$inst getBBox]]]
+    }
+  }
+  set previous_right ""
+  foreach entry [lsort -real -index 1 $stage_boxes] {
+    lassign $entry role left bottom right top
+    if {$previous_right ne ""} {
+      check {$left - $previous_right >= [dict get $target channel]} \
+        [format "%s %.2f um east of the stage block before it" $role [expr {$left - $previous_right}]]
+    }
+    set previous_right $right
+  }
 }
 
 if {$scope eq "floorplan"} {
@@ -279,9 +304,28 @@ if {$scope eq "placed"} {
   check {$intruders == 0} "$intruders cells inside the $macro_halo um keep-out of a macro"
 }
 
-# root clock gates in the north channel under the core_clk pin
-if {$scope eq "placed" && $level eq "grenadier"} {
-  set middle [expr {($die_left + $die_right) / 2}]
+# Where the core clock should enter: the middle of the north edge, or
+# midway between the stage blocks' clock pins where the settings say so
+proc pin_centre_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+}
+set clock_x [expr {($die_left + $die_right) / 2}]
+set stage_pin_x [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "grenadier_stage"} {
+    dict set stage_pin_x [$inst getName] [pin_centre_x [$inst findITerm core_clk]]
+  }
+}
+if {[info exists clock_pin_between_stages] && $clock_pin_between_stages && [dict size $stage_pin_x] > 0} {
+  set xs [dict values $stage_pin_x]
+  set clock_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+}
+
+# root clock gates in the north channel under the core_clk pin, or each
+# stage's gate over its block's clock pin
+if {$scope eq "placed" && $kind eq "top"} {
+  set gates_at_pins [expr {[info exists stage_gates_at_pins] && $stage_gates_at_pins}]
   set block_top $core_bottom
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "grenadier_stage"} {
@@ -295,12 +339,21 @@ if {$scope eq "placed" && $level eq "grenadier"} {
       continue
     }
     incr gates
+    set expected_x $clock_x
+    if {$gates_at_pins} {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "grenadier_stage" && [[$iterm getMTerm] getName] eq "core_clk"} {
+          set expected_x [dict get $stage_pin_x [$load getName]]
+        }
+      }
+    }
     lassign [box_microns [$inst getBBox]] left bottom right top
-    if {abs(($left + $right) / 2 - $middle) > 10.0 || $bottom < $block_top} {
+    if {abs(($left + $right) / 2 - $expected_x) > 10.0 || $bottom < $block_top} {
       lappend astray [$inst getName]
     }
   }
-  check {$gates > 0 && [llength $astray] == 0} "$gates root clock gates within 10 um of the middle of the north channel $astray"
+  check {$gates > 0 && [llength $astray] == 0} "$gates root clock gates in the north channel within 10 um of their clock pin $astray"
 }
 
 # pin sides
@@ -361,11 +414,11 @@ check {[llength $unplanned] == 0} "every signal pin has a planned side [lrange $
 check {[llength $misplaced] == 0} "signal pins on their planned side and layer [lrange $misplaced 0 9]"
 
 if {[info exists pin_x(core_clk)]} {
-  set offset [expr {$pin_x(core_clk) - ($die_left + $die_right) / 2}]
-  check {abs($offset) <= 2.0} [format "core_clk %.2f um from the middle of the north edge" $offset]
+  set offset [expr {$pin_x(core_clk) - $clock_x}]
+  check {abs($offset) <= 2.0} [format "core_clk %.2f um from its planned place on the north edge" $offset]
 }
 
-if {$level eq "grenadier"} {
+if {$kind eq "top"} {
   set previous_bottom 1e9
   foreach lane {0 1 2} {
     set data {}
@@ -405,7 +458,11 @@ if {$scope eq "placed"} {
 # the same chain of each hardened block, whose length comes from that
 # block's own chain report.
 proc block_chain_lengths {master_name} {
-  set path [file join [file dirname $::env(LEVEL_DIR)] $master_name reports scan_chains.txt]
+  if {[info exists ::env(STAGE_DIR)]} {
+    set path [file join $::env(STAGE_DIR) reports scan_chains.txt]
+  } else {
+    set path [file join [file dirname $::env(LEVEL_DIR)] $master_name reports scan_chains.txt]
+  }
   if {![file readable $path]} {
     puts "FAIL chain report of block $master_name not readable: $path"
     exit 2
@@ -570,7 +627,7 @@ if {$scope eq "placed"} {
       "[llength $lengths] chains balanced within 5% ($shortest to $longest shift cycles)"
   }
   check {$traced == [llength $scan_flops]} "$traced of [llength $scan_flops] scan flops on a chain, $latches lockup latches"
-  if {$level eq "grenadier"} {
+  if {$kind eq "top"} {
     check {[dict size $block_lengths] > 0} "chains pass through the stage blocks"
   }
 }

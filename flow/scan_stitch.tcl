@@ -207,8 +207,14 @@ puts "scan flops [llength $scan_flops]"
 # Chain ports and the hardened blocks on each chain
 # A block's own chain N sits between its scan_in[N] and scan_out[N] pins,
 # and its report gives the chain's length and inversion.
+# The block's build folder is STAGE_DIR where the level's make rules give
+# one, else the folder of the master's own name beside this level's.
 proc block_chains {master_name} {
-  set path [file join [file dirname $::level_dir] $master_name reports scan_chains.txt]
+  if {[info exists ::env(STAGE_DIR)]} {
+    set path [file join $::env(STAGE_DIR) reports scan_chains.txt]
+  } else {
+    set path [file join [file dirname $::level_dir] $master_name reports scan_chains.txt]
+  }
   if {![file readable $path]} {
     error "chain report of block $master_name not found: $path"
   }

@@ -50,28 +50,58 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# side by side from the middle of the die, on the row's sites
-set width 0
-foreach inst $cells {
-  incr width [[$inst getMaster] getWidth]
-}
-set die [[block] getDieArea]
-set x [expr {([$die xMin] + [$die xMax] - $width) / 2}]
-foreach inst $cells {
-  set cell_width [[$inst getMaster] getWidth]
-  set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-  foreach span $taken {
-    lassign $span left right
-    if {$x < $right && $x + $cell_width > $left} {
-      set x [expr {[$row_box xMin] + (($right - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-    }
+# Each group goes side by side about the middle of a span (given as the sum
+# of its ends), on the row's sites, clear of what the row holds already
+proc place_group {group span} {
+  set width 0
+  foreach inst $group {
+    incr width [[$inst getMaster] getWidth]
   }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [$row_box yMin]
-  $inst setPlacementStatus FIRM
-  lappend taken [list $x [expr {$x + $cell_width}]]
-  puts [format "%-40s at (%.3f, %.3f)" [$inst getName] [microns $x] [microns [$row_box yMin]]]
-  set x [expr {$x + $cell_width}]
+  set x [expr {($span - $width) / 2}]
+  foreach inst $group {
+    set cell_width [[$inst getMaster] getWidth]
+    set x [expr {[$::row_box xMin] + (($x - [$::row_box xMin] + $::site_width - 1) / $::site_width) * $::site_width}]
+    foreach used $::taken {
+      lassign $used left right
+      if {$x < $right && $x + $cell_width > $left} {
+        set x [expr {[$::row_box xMin] + (($right - [$::row_box xMin] + $::site_width - 1) / $::site_width) * $::site_width}]
+      }
+    }
+    $inst setOrient [$::row getOrient]
+    $inst setLocation $x [$::row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend ::taken [list $x [expr {$x + $cell_width}]]
+    puts [format "%-40s at (%.3f, %.3f)" [$inst getName] [microns $x] [microns [$::row_box yMin]]]
+    set x [expr {$x + $cell_width}]
+  }
+}
+
+# With stage_gates_at_pins, the gate of each stage block stands over that
+# block's clock pin, and the other gates and the flop stay under the core
+# clock pin, midway between them. Otherwise all of them stand together at
+# the middle of the die.
+set centred $cells
+if {[info exists stage_gates_at_pins] && $stage_gates_at_pins} {
+  foreach stage [instances_of grenadier_stage] {
+    set pin [$stage findITerm core_clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [lsearch -exact $cells $gate] < 0} {
+      error "clock pin of [$stage getName] is not driven by a root gate"
+    }
+    set box [$pin getBBox]
+    place_group [list $gate] [expr {[$box xMin] + [$box xMax]}]
+    set centred [lsearch -all -inline -not -exact $centred $gate]
+  }
+  set clock_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+  place_group $centred [expr {[$clock_box xMin] + [$clock_box xMax]}]
+} else {
+  set die [[block] getDieArea]
+  place_group $centred [expr {[$die xMin] + [$die xMax]}]
 }
 
 save_step

@@ -8,6 +8,20 @@ set width [microns [$die dx]]
 set height [microns [$die dy]]
 set middle [expr {$width / 2}]
 
+# The core clock enters at the middle of the north edge, or, where the
+# settings ask for it, midway between the stage blocks' clock pins, over the
+# root that feeds their gates.
+set clock_x $middle
+if {[info exists clock_pin_between_stages] && $clock_pin_between_stages} {
+  set stage_pin_x {}
+  foreach inst [instances_of grenadier_stage] {
+    set box [[$inst findITerm core_clk] getBBox]
+    lappend stage_pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set clock_x [expr {([tcl::mathfunc::min {*}$stage_pin_x] + [tcl::mathfunc::max {*}$stage_pin_x]) / 2}]
+  puts [format "core_clk pin midway between the stage clock pins at x %.3f um" $clock_x]
+}
+
 # Each lane takes a third of the west edge, lane 0 to the north, with its
 # strobe between its data pins.
 set lane_height [expr {($height - 2 * $core_margin) / 3}]
@@ -63,8 +77,8 @@ foreach base {s_axil_araddr s_axil_arvalid s_axil_arready
               s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready} {
   lappend read_side {*}[port_names $base]
 }
-set_io_pin_constraint -pin_names $write_side -region top:[expr {0.15 * $width}]-[expr {$middle - 2}] -group -order
-set_io_pin_constraint -pin_names $read_side -region top:[expr {$middle + 2}]-[expr {0.85 * $width}] -group -order
+set_io_pin_constraint -pin_names $write_side -region top:[expr {0.15 * $width}]-[expr {$clock_x - 2}] -group -order
+set_io_pin_constraint -pin_names $read_side -region top:[expr {$clock_x + 2}]-[expr {0.85 * $width}] -group -order
 
 # Scan inputs under the west half of the stage row, outputs under its east
 # half, where the chains leave the last stage
@@ -72,10 +86,10 @@ set scan_inputs [concat [port_names scan_en] [port_names scan_in]]
 set_io_pin_constraint -pin_names $scan_inputs -region bottom:[expr {0.1 * $width}]-[expr {$middle - 2}] -group -order
 set_io_pin_constraint -pin_names [port_names scan_out] -region bottom:[expr {$middle + 2}]-[expr {0.9 * $width}] -group -order
 
-# Core clock at the centre of the north edge, over its root gates
+# Core clock on the north edge, over its root
 set pin_width [microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getWidth]]
 place_pin -pin_name core_clk -layer $pin_layer_vertical \
-  -location [list $middle $height] -pin_size [list $pin_width [expr {4 * $pin_width}]] \
+  -location [list $clock_x $height] -pin_size [list $pin_width [expr {4 * $pin_width}]] \
   -force_to_die_boundary
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

@@ -1,0 +1,22 @@
+# Floorplan and flow settings of the two-stage derivative's top level
+
+source [file join [file dirname [info script]] .. top settings.tcl]
+
+# floorplan
+# The top holds about 1,860 um2 of its own cells and 1,404 um2 of replay
+# SRAMs, and each square stage block 7,120 um2 of cells and 1,030 um2 of
+# register files. At 54% the 19,570 um2 ask for a 2:1 core near 269 x 135 um.
+# West to east the core must hold the lane receivers (6 um), the SRAM stack
+# with its keep-outs (20.7 um), the readers and block records (7 um or more),
+# both blocks of 108.8 um with their keep-outs and the 8 um channel between
+# them (229.6 um), and the output unit (4 um), 267.3 um in all. The blocks'
+# 118 um with channels of 8 um and a row of slack take 134.3 um. Both fit
+# inside the 2:1 core that the utilization gives.
+set stage_gap 8.0
+
+# clock root
+# Each stage's gate stands over its block's clock pin, and the core clock
+# enters midway between the two pins, over the front and back gates and
+# the chain_run flop.
+set clock_pin_between_stages 1
+set stage_gates_at_pins 1
