@@ -1,44 +1,59 @@
 # Figures that sign-off does not measure, from the latest database of each level
+# LEVEL picks the top (grenadier, or grenadier_two_stage), and with it its stage block and output folder.
 
-FIGURES_DIR := $(CURDIR)/build/figures
+LEVEL ?= grenadier
+FIGURES_STAGE.grenadier := grenadier_stage
+FIGURES_STAGE.grenadier_two_stage := grenadier_stage_square
+FIGURES_STAGE = $(FIGURES_STAGE.$(LEVEL))
+FIGURES_BUILD := $(CURDIR)/build
+FIGURES_DIR := $(FIGURES_BUILD)/figures$(if $(filter-out grenadier,$(LEVEL)),/$(LEVEL))
 FIGURES_STEPS := final/final route/route cts/cts scan_place/scan_place
-figures_latest = $(firstword $(wildcard $(foreach step,$(FIGURES_STEPS),$(CURDIR)/build/$(1)/$(step).odb)))
-FIGURES_TOP_DB = $(call figures_latest,grenadier)
-FIGURES_STAGE_DB = $(call figures_latest,grenadier_stage)
+figures_latest = $(firstword $(wildcard $(foreach step,$(FIGURES_STEPS),$(FIGURES_BUILD)/$(1)/$(step).odb)))
+FIGURES_TOP_DB = $(call figures_latest,$(LEVEL))
+FIGURES_STAGE_DB = $(call figures_latest,$(FIGURES_STAGE))
 
 # Signed-off netlists and parasitics once both levels have them, else the databases with placement estimates
-FIGURES_SIGNOFF = $(CURDIR)/build/signoff
+FIGURES_SIGNOFF = $(FIGURES_BUILD)/signoff
 figures_netlist = $(wildcard $(FIGURES_SIGNOFF)/$(1)/layout/final.v)
 figures_spef = $(if $(wildcard $(FIGURES_SIGNOFF)/$(1)/parasitics/*.spef),--$(2)-spef $(FIGURES_SIGNOFF)/$(1)/parasitics/{corner}.spef)
-FIGURES_LEVELS = $(if $(and $(call figures_netlist,grenadier),$(call figures_netlist,grenadier_stage)),\
-  --top $(call figures_netlist,grenadier) $(call figures_spef,grenadier,top) \
-  --stage $(call figures_netlist,grenadier_stage) $(call figures_spef,grenadier_stage,stage),\
+FIGURES_LEVELS = $(if $(and $(call figures_netlist,$(LEVEL)),$(call figures_netlist,$(FIGURES_STAGE))),\
+  --top $(call figures_netlist,$(LEVEL)) $(call figures_spef,$(LEVEL),top) \
+  --stage $(call figures_netlist,$(FIGURES_STAGE)) $(call figures_spef,$(FIGURES_STAGE),stage),\
   --top $(FIGURES_TOP_DB) --stage $(FIGURES_STAGE_DB))
-FIGURES_TOP_LEVEL = $(filter-out --stage% $(FIGURES_STAGE_DB) $(call figures_netlist,grenadier_stage) \
-  $(FIGURES_SIGNOFF)/grenadier_stage/parasitics/{corner}.spef,$(FIGURES_LEVELS))
+FIGURES_TOP_LEVEL = $(filter-out --stage% $(FIGURES_STAGE_DB) $(call figures_netlist,$(FIGURES_STAGE)) \
+  $(FIGURES_SIGNOFF)/$(FIGURES_STAGE)/parasitics/{corner}.spef,$(FIGURES_LEVELS))
 # The top is timed with ideal clocks until it has a tree
 FIGURES_CLOCKS = $(if $(filter %/scan_place.odb,$(FIGURES_TOP_DB)),--ideal-clocks)
 
-FIGURES_COMMAND.slvt_share = scripts/slvt_share $(FIGURES_TOP_DB) $(FIGURES_STAGE_DB)
-FIGURES_COMMAND.utilization = scripts/utilization $(FIGURES_TOP_DB) $(FIGURES_STAGE_DB)
-FIGURES_COMMAND.clock_skew = scripts/clock_skew $(FIGURES_LEVELS)
-FIGURES_COMMAND.strobe_spread = scripts/strobe_spread $(FIGURES_TOP_LEVEL)
-FIGURES_COMMAND.idle_ratio = scripts/idle_ratio $(FIGURES_LEVELS)
-FIGURES_COMMAND.flat_timing = scripts/flat_timing $(FIGURES_LEVELS) $(FIGURES_CLOCKS)
+# The scripts' own defaults are release 1.0's levels and build/figures, so their options are given only for others
+FIGURES_WORK = $(if $(filter-out $(CURDIR)/build/figures,$(FIGURES_DIR)),--work $(FIGURES_DIR))
+figures_work = $(if $(FIGURES_WORK),--work $(FIGURES_DIR)/$(1))
+FIGURES_POWER_LEVELS = $(if $(filter-out grenadier,$(LEVEL)),--top-level $(LEVEL) --stage-level $(FIGURES_STAGE))
+
+FIGURES_COMMAND.slvt_share = scripts/slvt_share $(FIGURES_TOP_DB) $(FIGURES_STAGE_DB) $(call figures_work,slvt_share)
+FIGURES_COMMAND.utilization = scripts/utilization $(FIGURES_TOP_DB) $(FIGURES_STAGE_DB) $(call figures_work,utilization)
+FIGURES_COMMAND.clock_skew = scripts/clock_skew $(FIGURES_LEVELS) $(FIGURES_WORK)
+FIGURES_COMMAND.strobe_spread = scripts/strobe_spread $(FIGURES_TOP_LEVEL) $(FIGURES_WORK)
+FIGURES_COMMAND.idle_ratio = scripts/idle_ratio $(FIGURES_LEVELS) $(FIGURES_WORK) $(FIGURES_POWER_LEVELS)
+FIGURES_COMMAND.flat_timing = scripts/flat_timing $(FIGURES_LEVELS) $(FIGURES_CLOCKS) $(FIGURES_WORK)
 FIGURES := slvt_share utilization clock_skew strobe_spread idle_ratio flat_timing
 
-.PHONY: figures $(addprefix figure-,$(FIGURES))
+FIGURES_READY = test -n "$(FIGURES_STAGE)" || { echo "LEVEL $(LEVEL) is neither grenadier nor grenadier_two_stage"; exit 2; }; \
+  test -n "$(FIGURES_TOP_DB)" -a -n "$(FIGURES_STAGE_DB)" || \
+  { echo "no database of both $(LEVEL) and $(FIGURES_STAGE) under $(FIGURES_BUILD)/"; exit 2; }
 
-# Each script's output goes to build/figures/NAME.txt; a miss gives exit 1, a script that cannot run exit 2
+.PHONY: figures $(addprefix figure-,$(FIGURES)) two-stage-figures
+
+# Each script's output goes to FIGURES_DIR/NAME.txt; a miss gives exit 1, a script that cannot run exit 2
 $(addprefix figure-,$(FIGURES)): figure-%:
-	@test -n "$(FIGURES_TOP_DB)" -a -n "$(FIGURES_STAGE_DB)" || { echo "no database of both levels under build/"; exit 2; }
+	@$(FIGURES_READY)
 	@mkdir -p $(FIGURES_DIR)
 	@echo "$(FIGURES_COMMAND.$*)"
 	@set -o pipefail; $(FIGURES_COMMAND.$*) 2>&1 | tee $(FIGURES_DIR)/$*.txt
 
-# All six, each run whatever the others gave; rows for signoff/pending are collected in build/figures/pending.txt
+# All six, each run whatever the others gave; rows for signoff/pending are collected in FIGURES_DIR/pending.txt
 figures:
-	@test -n "$(FIGURES_TOP_DB)" -a -n "$(FIGURES_STAGE_DB)" || { echo "no database of both levels under build/"; exit 2; }
+	@$(FIGURES_READY)
 	@mkdir -p $(FIGURES_DIR)
 	@status=0; \
 	$(foreach name,$(FIGURES),echo "$(FIGURES_COMMAND.$(name))"; \
@@ -48,3 +63,23 @@ figures:
 	grep -h '^PENDING ' $(addprefix $(FIGURES_DIR)/,$(addsuffix .txt,$(FIGURES))) | sed 's/^PENDING //' \
 	  > $(FIGURES_DIR)/pending.txt; \
 	echo "rows for signoff/pending: $(FIGURES_DIR)/pending.txt"; exit $$status
+
+two-stage-figures:
+	@$(MAKE) --no-print-directory figures LEVEL=grenadier_two_stage
+
+# Scan shift and reset check of the two-stage derivative's final netlists
+FIGURES_TWO_DIR := $(BUILD)/grenadier_two_stage
+FIGURES_SQUARE_DIR := $(BUILD)/grenadier_stage_square
+
+.PHONY: two-stage-scan-shift two-stage-xcheck
+
+two-stage-scan-shift: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/final/final.odb
+	SCAN_WORK=$(BUILD)/scan/final/grenadier_stage_square tests/scan/run.sh grenadier_stage_square \
+	  $(FIGURES_SQUARE_DIR)/final/final.odb
+	SCAN_WORK=$(BUILD)/scan/final/grenadier_two_stage tests/scan/run.sh grenadier_two_stage \
+	  $(FIGURES_TWO_DIR)/final/final.odb $(FIGURES_SQUARE_DIR)/final/final.odb
+
+# final.tcl writes each netlist beside its database
+two-stage-xcheck: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/final/final.odb
+	XCHECK_WORK=$(BUILD)/scan/xcheck_two_stage tests/xcheck/run.sh $(FIGURES_TWO_DIR)/final/final.v \
+	  $(FIGURES_SQUARE_DIR)/final/final.v

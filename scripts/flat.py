@@ -3,12 +3,14 @@
 import concurrent.futures
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
 CORNERS = ("SS", "FF")
+STAGE_MASTER = "grenadier_stage"
 
 
 class CannotRun(Exception):
@@ -139,17 +141,24 @@ def read_spef(path, wanted):
     return ports, nets
 
 
-def boundary_spef(top_spef, stage_spef, block_path, output):
-    """One SPEF of the nets that cross the block boundary, top and block wires joined at the block pins.
+def boundary_spef(top_spef, stage_spef, block_paths, output):
+    """One SPEF of the nets that cross a block boundary, top and block wires joined at the block pins.
 
     sta keeps one parasitic network per flat net and the last file read wins, so each such net would
-    otherwise carry only the top's wires and lose the loads and wires inside the block."""
+    otherwise carry only the top's wires and lose the loads and wires inside the blocks. Every block
+    path is a copy of the one stage, read from stage_spef."""
     if fresh(output, top_spef, stage_spef, os.path.abspath(__file__)):
         return output
 
+    # Block paths as the top's SPEF writes them
+    written = {}
+
     def block_pin(name):
         instance, _, pin = name.rpartition(":")
-        return plain(pin) if plain(instance) == block_path else None
+        if plain(instance) not in block_paths:
+            return None
+        written.setdefault(plain(instance), instance)
+        return plain(instance), plain(pin)
 
     top_ports, top_nets = read_spef(
         top_spef, lambda name, connections: any(kind == "*I" and block_pin(pin) for kind, pin, _ in connections))
@@ -179,21 +188,25 @@ def boundary_spef(top_spef, stage_spef, block_path, output):
                 return junctions.get(block_pin(node))
             return node if internal(name, node) or node in top_pins else None
         parts = [(net, top_node)]
-        for index, pin in enumerate(pins, 1):
+        for index, (path, pin) in enumerate(pins, 1):
             inner = by_port.get(pin)
             if inner is None:
                 continue
-            if id(inner) in joined and joined[id(inner)] != name:
-                raise CannotRun(f"{stage_spef}: net {inner['name']} joins {joined[id(inner)]} and {name}")
-            joined[id(inner)] = name
-            ports = {plain(port): junctions.get(plain(port)) for kind, port, _ in inner["connections"] if kind == "*P"}
+            if (path, id(inner)) in joined and joined[(path, id(inner))] != name:
+                raise CannotRun(f"{stage_spef}: net {inner['name']} of {path} joins "
+                                f"{joined[(path, id(inner))]} and {name}")
+            joined[(path, id(inner))] = name
+            ports = {plain(port): junctions.get((path, plain(port)))
+                     for kind, port, _ in inner["connections"] if kind == "*P"}
             if None in ports.values():
-                raise CannotRun(f"{stage_spef}: net {inner['name']} reaches block pins that {name} does not")
+                raise CannotRun(f"{stage_spef}: net {inner['name']} of {path} reaches block pins that {name} does not")
             inner_pins = {pin for kind, pin, _ in inner["connections"] if kind == "*I"}
-            connections += [(kind, f"{block_path}/{pin}", direction)
+            prefix = written[path]
+            connections += [(kind, f"{prefix}/{pin}", direction)
                             for kind, pin, direction in inner["connections"] if kind == "*I"]
 
-            def block_node(node, inner=inner, ports=ports, inner_pins=inner_pins, offset=index * 1000000, name=name):
+            def block_node(node, inner=inner, ports=ports, inner_pins=inner_pins, offset=index * 1000000, name=name,
+                           prefix=prefix):
                 if plain(node) in ports:
                     return ports[plain(node)]
                 if internal(inner["name"], node):
@@ -201,7 +214,7 @@ def boundary_spef(top_spef, stage_spef, block_path, output):
                         raise CannotRun(f"{stage_spef}: node {node} out of range")
                     return f"{name}:{offset + int(node.rpartition(':')[2])}"
                 if node in inner_pins:
-                    return f"{block_path}/{node}"
+                    return f"{prefix}/{node}"
                 return None
             parts.append((inner, block_node))
 
@@ -223,6 +236,9 @@ def boundary_spef(top_spef, stage_spef, block_path, output):
                         raise CannotRun(f"capacitor {nodes} of {part['name']} is not on its net")
                     capacitors.append((own[0], value))
         merged.append((name, total, connections, capacitors, resistors))
+    missing = sorted(set(block_paths) - set(written))
+    if missing:
+        raise CannotRun(f"{top_spef} reaches no pin of {', '.join(missing)}")
 
     ports = sorted({pin for _, _, connections, _, _ in merged for kind, pin, _ in connections if kind == "*P"})
     temporary = output + ".part"
@@ -270,27 +286,64 @@ def sessions(jobs):
     return results
 
 
-def flat_environment(top, stage, sdc, work, corner, block_path="u_stage1", notes=None):
-    """Environment for flat_design.tcl: the top, and the stage block at block_path when given."""
+def stage_copies(netlist, master=STAGE_MASTER):
+    """Instance paths of every copy of a block in a top netlist."""
+    pattern = re.compile(rf"^\s*{master}\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(netlist) as file:
+        copies = [plain(match.group(1)) for match in map(pattern.match, file) if match]
+    if not copies:
+        raise CannotRun(f"{netlist} holds no instance of {master}")
+    if len(set(copies)) != len(copies):
+        raise CannotRun(f"{netlist} names an instance of {master} twice")
+    return sorted(copies, key=lambda path: (leaf(path), path))
+
+
+def leaf(path):
+    """Last name of an instance path whose hierarchy the netlist flattened into dots (g_stage2.u_stage2)."""
+    return path.rpartition("/")[2].rpartition(".")[2]
+
+
+def copy_labels(paths):
+    """Short names of block copies for figures, unique among them."""
+    labels = {path: leaf(path) for path in paths}
+    if len(set(labels.values())) != len(labels):
+        labels = {path: re.sub(r"\W", "_", path) for path in paths}
+    return labels
+
+
+def flat_environment(top, stage, sdc, work, corner, notes=None):
+    """Environment for flat_design.tcl: the top, and every copy of the stage block in it when a stage is given.
+
+    top and stage are (design, SPEF, SDC); each copy is read with the stage's netlist and SPEF."""
+    top_netlist, top_parasitics, top_note = level_files(*top[:2], top[2], work, corner)
     netlists = []
     spef = []
-    levels = [(".", top)] if stage is None else [(block_path, stage), (".", top)]
-    for path, (design, parasitics, level_sdc) in levels:
-        netlist, parasitics, note = level_files(design, parasitics, level_sdc, work, corner)
-        netlists.append(netlist)
-        if parasitics:
-            spef += [path, parasitics]
-        if notes is not None and note not in notes:
-            notes.append(note)
+    found = []
+    paths = []
+    stage_parasitics = None
+    if stage is not None:
+        stage_netlist, stage_parasitics, stage_note = level_files(*stage[:2], stage[2], work, corner)
+        paths = stage_copies(top_netlist)
+        netlists.append(stage_netlist)
+        if stage_parasitics:
+            for path in paths:
+                spef += [path, stage_parasitics]
+        found.append(stage_note)
+    netlists.append(top_netlist)
+    if top_parasitics:
+        spef += [".", top_parasitics]
+    found.append(top_note)
+    if notes is not None:
+        notes += [note for note in found if note not in notes]
 
-    # Nets across the block boundary
-    if len(spef) == 4:
-        key = hashlib.sha1("\n".join([spef[1], spef[3], block_path]).encode()).hexdigest()[:12]
+    # Nets across the block boundaries
+    if stage_parasitics and top_parasitics:
+        key = hashlib.sha1("\n".join([stage_parasitics, top_parasitics] + paths).encode()).hexdigest()[:12]
         output = os.path.join(work, "boundary", f"{corner}_{key}.spef")
         os.makedirs(os.path.dirname(output), exist_ok=True)
-        spef += [".", boundary_spef(spef[3], spef[1], block_path, output)]
+        spef += [".", boundary_spef(top_parasitics, stage_parasitics, paths, output)]
     environment = {"CORNER": corner, "NETLISTS": " ".join(netlists), "SPEF": " ".join(spef),
-                   "BLOCK_PATHS": "" if stage is None else block_path}
+                   "BLOCK_PATHS": " ".join(paths)}
     if sdc:
         environment["SDC"] = sdc
     return environment

@@ -55,6 +55,24 @@ if {[catch {
     puts "RESULT gate [string map {\\ {}} [get_full_name $gate]] [get_property $pin activity]"
   }
 
+  # Clock gates ahead of each stage copy's clock pin
+  foreach path $::env(BLOCK_PATHS) {
+    set pin [get_pins -quiet $path/core_clk]
+    if {[llength $pin] != 1} {
+      error "no pin $path/core_clk"
+    }
+    set gates {}
+    foreach cell [get_fanin -to $pin -flat -only_cells] {
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend gates [string map {\\ {}} [get_full_name $cell]]
+      }
+    }
+    if {[llength $gates] == 0} {
+      error "no clock gate ahead of $path/core_clk"
+    }
+    puts "RESULT root $path [lsort $gates]"
+  }
+
   report_power -format json -digits 6 > $::env(OUT).json
   foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     puts "RESULT macro [string map {\\ {}} [get_full_name $macro]] [get_property $macro ref_name]"

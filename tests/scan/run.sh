@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a stitched level: tests/scan/run.sh [TOP [DESIGN [BLOCK ...]]]
+# Scan shift simulation of a stitched level: tests/scan/run.sh [LEVEL [DESIGN [BLOCK ...]]]
 # DESIGN and BLOCK are stitched databases (.odb) or netlists (.v); blocks are
-# the hardened levels that TOP instantiates. Without them the flow's stitch
-# databases of TOP (default grenadier_stage) and its stage block are used.
+# the hardened levels that LEVEL instantiates, each read once however many
+# copies the top holds. Without them the flow's stitch databases of LEVEL
+# (default grenadier_stage) and its stage block are used.
 set -u
 
 fail() {
@@ -12,22 +13,31 @@ fail() {
 }
 
 repository=$(cd "$(dirname "$0")/../.." && pwd)
-top=${1:-grenadier_stage}
+level=${1:-grenadier_stage}
 if [ $# -ge 2 ]; then
     shift
     designs=("$@")
 else
-    designs=("$repository/build/$top/scan_place/scan_place.odb")
-    if [ "$top" = grenadier ]; then
-        designs+=("$repository/build/grenadier_stage/scan_place/scan_place.odb")
-    fi
+    designs=("$repository/build/$level/scan_place/scan_place.odb")
+    case "$level" in
+        grenadier) designs+=("$repository/build/grenadier_stage/scan_place/scan_place.odb") ;;
+        grenadier_two_stage) designs+=("$repository/build/grenadier_stage_square/scan_place/scan_place.odb") ;;
+    esac
 fi
-work=${SCAN_WORK:-$repository/build/scan/sim/$top}
+work=${SCAN_WORK:-$repository/build/scan/sim/$level}
 time_limit=${SCAN_TIME_LIMIT:-20m}
 
 for tool in python3 iverilog vvp timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
+
+# A derivative level names its top module in its design file
+top=$level
+description=$repository/designs/$level.json
+if [ -r "$description" ]; then
+    top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$description") ||
+        fail "no top module in $description"
+fi
 mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work"/netlist_*.v "$work"/cells.v "$work"/chains.vh "$work"/scan.vvp
 

@@ -191,10 +191,11 @@ def closure(module, pins_of, net):
 
 
 def trace(modules, module, chain, path=""):
-    """Flops, lockup latches and inversion of one chain from scan_in to scan_out.
+    """Flops, lockup latches, inversion and segments of one chain from scan_in to scan_out.
 
     Buffers and inverters that repair or the clock tree steps put on a chain
-    net are passed, so a chain element may sit behind a buffer tree.
+    net are passed, so a chain element may sit behind a buffer tree. A
+    segment is a run of flops of one level, named by its instance path.
     """
     end = module.canonical(f"scan_out[{chain}]")
     net = module.canonical(f"scan_in[{chain}]")
@@ -202,6 +203,8 @@ def trace(modules, module, chain, path=""):
     latches = 0
     inverts = 0
     first = last = None
+    segments = []
+    level = path.rstrip("/").replace("\\", "") or "top"
     pins_of = {name: pins for _, name, pins in module.instances}
     limit = len(module.instances) + 2
     while True:
@@ -220,6 +223,10 @@ def trace(modules, module, chain, path=""):
         inverts ^= inversion
         if pin == "SI":
             flops += 1
+            if segments and segments[-1][0] == level:
+                segments[-1][1] += 1
+            else:
+                segments.append([level, 1])
             inverts ^= 1
             first = first or path + name
             last = path + name
@@ -231,6 +238,7 @@ def trace(modules, module, chain, path=""):
             inner = trace(modules, modules[cell], chain, f"{path}{name}/")
             flops += inner["length"]
             latches += inner["latches"]
+            segments += inner["segments"]
             inverts ^= inner["inverts"]
             first = first or inner["first"]
             last = inner["last"] or last
@@ -240,7 +248,8 @@ def trace(modules, module, chain, path=""):
         limit -= 1
         if limit < 0:
             raise NetlistError(f"chain {chain} loops")
-    return {"length": flops, "latches": latches, "inverts": inverts, "first": first, "last": last}
+    return {"length": flops, "latches": latches, "inverts": inverts, "first": first, "last": last,
+            "segments": segments}
 
 
 def clock_ports(modules, module, memo):
@@ -315,9 +324,19 @@ def main():
             raise NetlistError(f"scan ports are not {arguments.chains} bits wide")
 
         chains = [trace(modules, top, chain) for chain in range(arguments.chains)]
+        blocks = sorted(name.replace("\\", "") for cell, name, _ in top.instances if cell in modules)
         for chain, figures in enumerate(chains):
+            route = " > ".join(f"{level} {count}" for level, count in figures["segments"])
             print(f"chain {chain:2d}: {figures['length']} flops, {figures['latches']} lockup latches, "
-                  f"{'inverting' if figures['inverts'] else 'not inverting'}, {figures['first']} .. {figures['last']}")
+                  f"{'inverting' if figures['inverts'] else 'not inverting'}, {figures['first']} .. {figures['last']}"
+                  + (f", {route}" if blocks else ""))
+
+        # Every chain passes each block copy once, whole
+        for chain, figures in enumerate(chains):
+            passed = sorted(level.split("/")[0] for level, _ in figures["segments"] if level != "top")
+            if passed != blocks:
+                raise NetlistError(f"chain {chain} passes {', '.join(passed) or 'no block'}, "
+                                   f"not each of {', '.join(blocks)} once")
         for path in arguments.report:
             rows = read_report(path)
             if sorted(rows) != list(range(arguments.chains)):

@@ -92,28 +92,35 @@ module xcheck_tb;
     end
 
     // Every control output, sampled on the falling core edge
-    wire [12:0] control = {
+    // The include, written by run.sh, gives out_valid and out_start of every stage copy.
+    `include "xcheck_stages.vh"
+
+    localparam integer CONTROLS = 11 + STAGE_CONTROLS;
+
+    wire [CONTROLS-1:0] control = {
         m_axis_tvalid, m_axis_tlast,
         s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
         s_axil_arready, s_axil_rvalid, s_axil_rresp,
-        dut.u_stage1.out_valid, dut.u_stage1.out_start
+        stage_control
     };
-    reg [8*16-1:0] control_name [0:12];
+    reg [8*24-1:0] control_name [0:CONTROLS-1];
+    integer name_index;
 
     initial begin
-        control_name[12] = "m_axis_tvalid";
-        control_name[11] = "m_axis_tlast";
-        control_name[10] = "s_axil_awready";
-        control_name[9] = "s_axil_wready";
-        control_name[8] = "s_axil_bvalid";
-        control_name[7] = "s_axil_bresp[1]";
-        control_name[6] = "s_axil_bresp[0]";
-        control_name[5] = "s_axil_arready";
-        control_name[4] = "s_axil_rvalid";
-        control_name[3] = "s_axil_rresp[1]";
-        control_name[2] = "s_axil_rresp[0]";
-        control_name[1] = "stage out_valid";
-        control_name[0] = "stage out_start";
+        control_name[CONTROLS-1] = "m_axis_tvalid";
+        control_name[CONTROLS-2] = "m_axis_tlast";
+        control_name[CONTROLS-3] = "s_axil_awready";
+        control_name[CONTROLS-4] = "s_axil_wready";
+        control_name[CONTROLS-5] = "s_axil_bvalid";
+        control_name[CONTROLS-6] = "s_axil_bresp[1]";
+        control_name[CONTROLS-7] = "s_axil_bresp[0]";
+        control_name[CONTROLS-8] = "s_axil_arready";
+        control_name[CONTROLS-9] = "s_axil_rvalid";
+        control_name[CONTROLS-10] = "s_axil_rresp[1]";
+        control_name[CONTROLS-11] = "s_axil_rresp[0]";
+        for (name_index = 0; name_index < STAGE_CONTROLS; name_index = name_index + 1) begin
+            control_name[name_index] = stage_control_name[name_index];
+        end
     end
 
     integer cycle;
@@ -125,7 +132,7 @@ module xcheck_tb;
     always @(negedge core_clk) begin
         if (checking) begin
             samples = samples + 1;
-            for (bit_index = 0; bit_index < 13; bit_index = bit_index + 1) begin
+            for (bit_index = 0; bit_index < CONTROLS; bit_index = bit_index + 1) begin
                 if (control[bit_index] !== 1'b0 && control[bit_index] !== 1'b1) begin
                     if (errors < 20) begin
                         $display("core cycle %0d: %0s is %b", cycle, control_name[bit_index], control[bit_index]);
@@ -167,7 +174,7 @@ module xcheck_tb;
             errors = errors + 1;
         end
         if (errors == 0) begin
-            $display("XCHECK PASS: 13 control outputs known in %0d core cycles from cycle %0d", samples,
+            $display("XCHECK PASS: %0d control outputs known in %0d core cycles from cycle %0d", CONTROLS, samples,
                      SETTLE_CYCLES);
         end else begin
             $display("XCHECK FAIL: %0d unknown samples", errors);
