@@ -1,4 +1,4 @@
-"""Fails unless tests/cases holds exactly what model/make_vectors.py writes."""
+"""Fails unless every vector folder holds exactly what model/make_vectors.py writes for its stage count."""
 
 import argparse
 import pathlib
@@ -8,6 +8,12 @@ import tempfile
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 GENERATOR = pathlib.Path(__file__).resolve().parent / "make_vectors.py"
+
+# Stage count and folder of each vector set, as make_vectors.py writes them by default
+FOLDERS = {
+    1: REPOSITORY / "tests" / "cases",
+    2: REPOSITORY / "tests" / "cases" / "two_stage",
+}
 
 
 def first_difference(expected, actual):
@@ -19,47 +25,66 @@ def first_difference(expected, actual):
     return f"{len(actual_lines)} lines, the generator writes {len(expected_lines)}"
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(description="Compare the committed vectors with a fresh generation.")
-    parser.add_argument("--cases", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
-    args = parser.parse_args(argv)
-
+def check(cases, stages):
+    """Problems of one folder against a fresh generation, or None when it matches."""
     with tempfile.TemporaryDirectory() as scratch:
         fresh = pathlib.Path(scratch)
-        run = subprocess.run([sys.executable, str(GENERATOR), "--out", str(fresh), "--quiet"],
+        run = subprocess.run([sys.executable, str(GENERATOR), "--stages", str(stages), "--out", str(fresh), "--quiet"],
                              capture_output=True, text=True)
         if run.returncode != 0:
             sys.stderr.write(run.stdout + run.stderr)
-            print(f"FAIL: {GENERATOR.name} exited with {run.returncode}", file=sys.stderr)
-            return 1
+            return [f"{GENERATOR.name} --stages {stages} exited with {run.returncode}"]
 
         generated = sorted(path.name for path in fresh.iterdir())
         if not generated:
-            print(f"FAIL: {GENERATOR.name} wrote no files", file=sys.stderr)
-            return 1
-        if not args.cases.is_dir():
-            print(f"FAIL: {args.cases} is not a folder", file=sys.stderr)
-            return 1
+            return [f"{GENERATOR.name} --stages {stages} wrote no files"]
+        if not cases.is_dir():
+            return [f"{cases} is not a folder"]
 
+        # The two-stage folder sits inside the one-stage folder and is checked on its own
+        nested = {folder.resolve() for folder in FOLDERS.values()}
         problems = []
         for name in generated:
-            committed = args.cases / name
+            committed = cases / name
             if not committed.is_file():
                 problems.append(f"{name}: missing")
             elif committed.read_bytes() != (fresh / name).read_bytes():
                 problems.append(f"{name}: differs, {first_difference(fresh / name, committed)}")
-        for path in sorted(args.cases.iterdir()):
-            if path.name not in generated:
+        for path in sorted(cases.iterdir()):
+            if path.name not in generated and path.resolve() not in nested:
                 problems.append(f"{path.name}: not written by the generator")
+    return problems
 
-    if problems:
-        print(f"FAIL: {args.cases} does not match the generator", file=sys.stderr)
-        for problem in problems:
-            print(f"  {problem}", file=sys.stderr)
-        print(f"Regenerate with: python3 model/make_vectors.py --out {args.cases}", file=sys.stderr)
-        return 1
-    print(f"PASS: {args.cases} matches the generator ({len(generated)} files)")
-    return 0
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(
+        description="Compare the committed vectors with a fresh generation. With no option both vector folders "
+                    "are checked: tests/cases (one stage) and tests/cases/two_stage (two stages).")
+    parser.add_argument("--stages", type=int, choices=sorted(FOLDERS),
+                        help="check one folder, generated with this stage count")
+    parser.add_argument("--cases", type=pathlib.Path,
+                        help="folder to check (default: the folder of the stage count)")
+    args = parser.parse_args(argv)
+    if args.cases is not None and args.stages is None:
+        parser.error("--cases needs --stages")
+
+    if args.stages is None:
+        targets = list(FOLDERS.items())
+    else:
+        targets = [(args.stages, args.cases or FOLDERS[args.stages])]
+
+    failed = False
+    for stages, cases in targets:
+        problems = check(cases, stages)
+        if problems:
+            failed = True
+            print(f"FAIL: {cases} does not match the generator with {stages} stage(s)", file=sys.stderr)
+            for problem in problems:
+                print(f"  {problem}", file=sys.stderr)
+            print(f"Regenerate with: python3 model/make_vectors.py --stages {stages} --out {cases}", file=sys.stderr)
+        else:
+            print(f"PASS: {cases} matches the generator with {stages} stage(s)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1241,6 +1241,18 @@ module grenadier_tb;
       wait_quiet();
       check_counters();
 
+      // Empty bands at full scale, LO above HI, leave every block as it came in, with one stage or two. A LO edge
+      // that loses bit 5, 6 or 7 keeps bins near 224, so the upper bits of LO reach the output.
+      write_reg(REG_S1_BAND, 32'h0000_E0FF);
+      write_reg(REG_S1_SCALE, 32'h0000_FFFF);
+      write_reg(REG_S2_BAND, 32'h0000_E0FF);
+      write_reg(REG_S2_SCALE, 32'h0000_FFFF);
+      current_config = 0;
+      put_spaced(12, GOOD, 288);
+      put_spaced(13, GOOD, 288);
+      wait_quiet();
+      check_counters();
+
       // Clears act on their own counters only
       clear_counters(6'b001010);
       check_counters();
