@@ -170,8 +170,9 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 1,656
      - :doc:`r12_top_closure`
    * - r14
-     - both, release 1.0
-     - clean clone to GDS, sign-off, project checks and hand-off views; reproduces r06 and r13
+     - both, release candidate
+     - clean clone of 454d860 to GDS, sign-off, project checks and hand-off views; reproduces r06 and r13; the
+       candidate was withdrawn
      - 0 (top), +14.1 (stage)
      - 0
      - +0.4 (top, shift, FF)
@@ -212,7 +213,8 @@ stage's placed database, so top-level figures that cross the block are estimates
      - :doc:`r18_release`
    * - r18
      - both, release 1.0
-     - clean clone to GDS, sign-off, project checks and hand-off views, ``--release`` at both levels; reproduces r17
+     - clean clone of 75e83d3 to GDS, sign-off, project checks and hand-off views, ``--release`` at both levels;
+       reproduces r17
      - 0 (top, +17.6 without latch borrowing), +14.1 (stage)
      - 0
      - +5.0 (top, shift, FF)

@@ -1,10 +1,11 @@
-r14: release 1.0, both levels from a clean clone
-=================================================
+r14: release candidate 454d860, both levels from a clean clone
+===============================================================
 
-Release 1.0 is commit 454d860. Run r14 built it from a fresh clone with an empty ``build/``, linked under
-``/var/cache``, on 8 threads, and read every check through sign-off and the project's own scripts. The README's
-figures and ``runs/signoff.csv`` come from it. The figures in ``runs/signoff.csv`` were written with ``--record`` by
-runs r06 (stage) and r13 (top). r14 reproduced both figure for figure, apart from simulation wall times, and its
+Run r14 built commit 454d860, the first candidate for release 1.0, from a fresh clone with an empty ``build/``,
+linked under ``/var/cache``, on 8 threads, and read every check through sign-off and the project's own scripts. The
+candidate was withdrawn for the hand-off views and the two planted faults described below, and release 1.0 is
+commit 75e83d3, built by run r18 (:doc:`r18_release`). The figures in ``runs/signoff.csv`` were written with
+``--record`` by runs r06 (stage) and r13 (top). r14 reproduced both figure for figure, apart from simulation wall times, and its
 record check passed.
 
 How the run went
@@ -103,8 +104,9 @@ a sign-off of the top of r14 against the stage views of 0ca0fab gives the same w
 Figures
 -------
 
-Every figure of the README's table comes from r14. The sign-off excerpts are in ``runs/excerpts/`` and the
-layout pictures in ``runs/figures/``, drawn from r14's GDS.
+The README's table was first filled from r14. Since release 1.0 its figures, the sign-off excerpts in
+``runs/excerpts/`` and the layout pictures in ``runs/figures/`` come from r18, and :doc:`r18_release` sets r14's
+top figures beside r18's.
 
 The top's func setup at SS was first quoted here as +78.4 ps. That figure is the worst slack of the lane
 crossings' max-delay group, the first group of sign-off's setup report. Over every endpoint the worst is +1.5 ps,

@@ -56,10 +56,10 @@ applicable while it is written; 9 min).
 How it got there
 ----------------
 
-Run r14 had signed off both levels, but its release left three things open: the hand-off views had to be written
-again from a later commit, two of the top's planted faults could not be judged, and the README quoted the top's func
-setup at SS as +78.4 ps. That figure belongs to the lane crossings' max-delay group; over every endpoint the worst
-was +1.5 ps, from ``m_axis_tready`` into the TDATA registers. Before the next clone:
+Run r14 had signed off both levels on commit 454d860, but that candidate left three things open: the hand-off views
+had to be written again from a later commit, two of the top's planted faults could not be judged, and the README
+quoted the top's func setup at SS as +78.4 ps. That figure belongs to the lane crossings' max-delay group; over every
+endpoint the worst was +1.5 ps, from ``m_axis_tready`` into the TDATA registers. Before the next clone:
 
 - The stage block's views are written by the corrected ``flow/views.tcl``, so the top is now synthesised, placed and
   balanced against output arcs that are 14 to 34 ps shorter than r14's. The top's layout differs from r14's from

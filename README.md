@@ -76,14 +76,14 @@ Every figure comes from release run r18 on commit 75e83d3. Slack is from `signof
 
 ## Release 1.0
 
-Release 1.0 is commit 75e83d3, tagged `v1.0`. Release run r18 ([runs/r18_release.rst](runs/r18_release.rst)) built
+Release 1.0 is commit 75e83d3. Release run r18 ([runs/r18_release.rst](runs/r18_release.rst)) built
 it as described above, in 74 minutes of `make signoff`, and `make handoff` wrote the views in `build/handoff/`: the
 top's GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the
 stage block's own views. [doc/integration.rst](doc/integration.rst) says how to use them. The records of the run
-landed after the tag, in documents only.
+landed in later commits, in documents only.
 
-An earlier candidate, commit 454d860 (run r14), carried the tag first and was withdrawn: its views script wrote
-output arcs that were too long, and two of its planted faults could not be judged. The tag was moved to 75e83d3.
+An earlier candidate, commit 454d860 (run r14), was withdrawn because its views script wrote output arcs that were
+too long and two of its planted faults could not be judged.
 
 Open at this release:
 
