@@ -67,10 +67,23 @@ def level_files(design, spef, sdc, work, corner):
         raise CannotRun(f"{design} is neither a netlist (.v) nor a database (.odb)")
     if not spef:
         return design, None, f"no SPEF for {design}: wires ideal, pin loads only"
-    spef = spef.replace("{corner}", corner)
-    if not os.path.isfile(spef):
-        raise CannotRun(f"{spef} not found")
+    spef = corner_file(spef, corner)
     return design, spef, f"parasitics from {spef}"
+
+
+def corner_file(pattern, corner):
+    """A file named with {corner}: sign-off's parasitics say SS.spef, the flow's views grenadier_stage_ss.spef."""
+    if "{corner}" not in pattern:
+        if not os.path.isfile(pattern):
+            raise CannotRun(f"{pattern} not found")
+        return pattern
+    tried = []
+    for name in (corner.upper(), corner.lower()):
+        path = pattern.replace("{corner}", name)
+        if os.path.isfile(path):
+            return path
+        tried.append(path)
+    raise CannotRun(f"neither {' nor '.join(tried)} found")
 
 
 UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
@@ -351,8 +364,8 @@ def flat_environment(top, stage, sdc, work, corner, notes=None):
 
 def add_level_arguments(parser, stage=True):
     parser.add_argument("--top", required=True, help="top netlist (.v) or placed database (.odb)")
-    parser.add_argument("--top-spef", help="top SPEF; {corner} is replaced by SS or FF")
+    parser.add_argument("--top-spef", help="top SPEF; {corner} is replaced by SS or FF, or else ss or ff")
     if stage:
         parser.add_argument("--stage", required=True, help="stage netlist (.v) or placed database (.odb)")
-        parser.add_argument("--stage-spef", help="stage SPEF; {corner} is replaced by SS or FF")
+        parser.add_argument("--stage-spef", help="stage SPEF; {corner} is replaced by SS or FF, or else ss or ff")
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "figures"))
