@@ -222,6 +222,17 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656 (top), 7,167 (stage)
      - :doc:`r18_release`
+   * - r19
+     - both, release 1.0
+     - clean clone of 778ce23, after the derivative's flow changes, to GDS, sign-off, project checks and hand-off
+       views; reproduces r18
+     - 0 (top), +14.1 (stage)
+     - 0
+     - +5.0 (top, shift, FF)
+     - 0
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r19_one_stage_rebuilt`
 
 RTL freeze
 ----------
