@@ -233,6 +233,16 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656 (top), 7,167 (stage)
      - :doc:`r19_one_stage_rebuilt`
+   * - r20
+     - two-stage top
+     - placement and clock-tree trials; stage pins balanced within 1.1 ps, the front branch misses insertion and skew
+     - 0 (placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r20_two_stage_clock_trial`
 
 RTL freeze
 ----------

@@ -77,7 +77,7 @@ Every figure comes from release run r18 on commit 75e83d3. Slack is from `signof
 ## Release 1.0
 
 Release 1.0 is commit 75e83d3. Release run r18 ([runs/r18_release.rst](runs/r18_release.rst)) built
-it as described above, in 74 minutes of `make signoff`, and `make handoff` wrote the views in `build/handoff/`: the
+it as described above, in 74 minutes of `make signoff`, and `make handoff` wrote the views in `build/handoff/` (now `build/handoff/grenadier/`): the
 top's GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the
 stage block's own views. [doc/integration.rst](doc/integration.rst) says how to use them. The records of the run
 landed in later commits, in documents only.
@@ -90,6 +90,26 @@ Open at this release:
 - One mutant of the stage block and two control mutants of the top survive every run; `tb/README.rst` gives the
   reason for each.
 - The margins above are thin at FF hold, and the figures that rest on typical-only SRAM views are estimates.
+
+## Two-stage derivative (in progress, not signed off)
+
+The derivative is the same RTL built with `STAGES = 2` (`-DGRENADIER_STAGES=2`): stage 1 and stage 2 side by side in
+a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `signoff/grenadier_two_stage.toml`) and
+`grenadier_stage_square`, the stage netlist hardened a second time in a near-square outline
+(`signoff/grenadier_stage_square.toml`). Release 1.0's scripts build both, with the settings in
+`flow/stage_square/` and `flow/two_stage/`. Where it stands:
+
+| Item | Result | Source |
+|---|---|---|
+| Bench with two stages, expected vectors from the model (`tests/cases/two_stage`) | 19 of 19 runs pass; 256 cycles per block, latency 1,180 cycles against 1,300 | `signoff run signoff/grenadier_two_stage.toml --only lock,design,bench`, commit 778ce23 |
+| `grenadier_stage_square`, 108.81 x 117.99 um, 65% placed | all 27 checks of its sign-off pass (setup +14.2 ps at SS, hold +0.7 ps at FF, drop 0.33%, 61.6 mW on the workload, an estimate at the register files); the run's figures are not yet in `runs/signoff.csv`, so its `record` check fails and it is not signed off | `signoff run signoff/grenadier_stage_square.toml`, commit fd17ba6 |
+| `grenadier_two_stage`, 271.62 x 136.89 um (aspect 1.98), 16 scan chains of 1,036 to 1,037 flops | placed; the clock-tree trial misses the insertion and skew targets (front branch up to 392 ps at SS against 350 ps, 169 ps of spread over the top's registers against 80 ps); routing and sign-off not done | `make two-stage-cts`, `build/grenadier_two_stage/reports/cts_clock.txt` |
+| Release 1.0 from the same checkout | both levels SIGNOFF PASS, every figure as in r18 | run r19, commit 778ce23 |
+
+Open for the derivative: the clock insertion and skew at the top (review finding D1), its routing and sign-off, its
+figures and hand-off, coverage and mutants at its levels, and release 1.1, which is one clean `make signoff` and
+`signoff run --release` at all four levels. Moving the front root gate over the west strip made the trial worse
+(front branch mean 429 ps, stage pins 217 ps), so that change was not kept.
 
 ## Layout of the repository
 
@@ -118,8 +138,8 @@ what a package manager can bring.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off gates for the RTL and bench with coverage and mutants, the vector check, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation and the four-state check on the final netlists, the project's figures and the hand-off views |
-| `make handoff` | the hand-off views in `build/handoff/`: for the top its GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the stage block's own views; then `scripts/liberty_check` compares the top's Liberty with flat timing of the routed netlists |
+| `make signoff` | release 1.0 and the two-stage derivative side by side, every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation and the four-state check on the final netlists, the project's figures and the hand-off views; `make signoff-one-stage` runs release 1.0's half alone |
+| `make handoff` | the hand-off views in `build/handoff/grenadier/` and `build/handoff/grenadier_stage/`: for the top its GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the stage block's own views; then `scripts/liberty_check` compares the top's Liberty with flat timing of the routed netlists |
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make stage-signoff`, `make top-signoff TOP_STAGE_LEF=... TOP_STAGE_LIB=...` | one level to GDS and its sign-off run; the top's back end reads the stage's routed views from `build/grenadier_stage/views/`, as `make signoff` passes them |
