@@ -39,3 +39,22 @@ grenadier_stage,setup_slack_ns,0.014126
 grenadier_stage,synth_cells,62459
 grenadier_stage,timed_endpoints,27976
 grenadier_stage,wire_length_um,169369
+grenadier_stage_square,bench_cycles,12419
+grenadier_stage_square,bench_cycles_per_block,256
+grenadier_stage_square,bench_idle_end_ns,2779
+grenadier_stage_square,bench_idle_start_ns,112
+grenadier_stage_square,bench_latency_cycles,1180
+grenadier_stage_square,bench_steady_end_ns,10517
+grenadier_stage_square,bench_steady_start_ns,1186
+grenadier_stage_square,cell_area_um2,7172.82
+grenadier_stage_square,core_area_um2,12353.3
+grenadier_stage_square,die_area_um2,12838.5
+grenadier_stage_square,excepted_endpoints,0
+grenadier_stage_square,exceptions,2
+grenadier_stage_square,hold_slack_ns,0.000723
+grenadier_stage_square,period_ns,0.88889
+grenadier_stage_square,power_mw,61.6147
+grenadier_stage_square,setup_slack_ns,0.01422
+grenadier_stage_square,synth_cells,62459
+grenadier_stage_square,timed_endpoints,27976
+grenadier_stage_square,wire_length_um,163752
