@@ -161,3 +161,56 @@ it. Runs r12 and r13 are recorded in ``runs/``.
      - moderate
      - A planted fault for each, run by sign-off's ``faults`` check.
      - ``signoff run --release`` of the release build
+
+Review of the two-stage derivative
+----------------------------------
+
+The derivative (``STAGES`` = 2, two copies of the square stage block) was reviewed against release 1.0's layout
+before it was built. Each row names what covers the case so far, and what does not cover it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.0 reached 322.9 ps of core insertion at SS, and the stage's own tree takes about 217 ps. A second
+       block 85 to 93 um farther from the root, with no buffer sites across the first block, gives about 355 to
+       365 ps against 350 ps.
+     - serious
+     - The root sits in the north channel midway between the two blocks' clock pins, and each block's root gate
+       stands over its pin.
+     - clock-tree trial of run r20: both pins within 1.1 ps, but the front branch reaches 392 ps and the top's
+       spread is 169 ps, so the case is open; ``scripts/clock_skew`` has not yet judged the routed top
+   * - D2
+     - Two 161.9 x 84.5 um stage blocks need about 370 um side by side (3.7:1) or 193 um stacked, so the 2:1 die at
+       54% cannot hold them.
+     - serious
+     - The stage netlist is hardened a second time as ``grenadier_stage_square``, 108.81 x 117.99 um at 65%, and
+       the two copies stand side by side in a 271.62 x 136.89 um die.
+     - the square stage's sign-off (every check passed), the top's aspect of 1.98 in sign-off's ``size`` and the
+       floorplan check
+   * - D3
+     - A third channel flop on the stage 1 to stage 2 path alone, or on replay reader c's path alone, subtracts
+       each estimate from the neighbouring replayed sample in every block.
+     - serious
+     - Flops are added to both paths together, in equal numbers, and the bench compares stage 2's output bit for
+       bit.
+     - bench with two stages against the model's vectors (19 of 19 runs pass); the planted case
+       ``tests/faults/channel_flop_one_path.patch`` is written but not yet listed as a fault of sign-off
+   * - D4
+     - Rotated by 90 degrees, the stage's M6 supply pins run parallel to the top's M7 straps and no via lands.
+     - serious
+     - Both copies are placed R0.
+     - the top's floorplan check and sign-off's ``grid`` and ``macros`` checks, which pass on the routed top
+   * - D5
+     - Straps centred on one block leave the second block's centre line about 2.9 um off a strap pair, about 2.2%
+       of drop against 1.5%.
+     - serious
+     - The M7 pitch is stretched so that each block's centre line gets a strap pair, placed by query of the
+       block instances.
+     - sign-off's ``ir`` check on the routed top, which passes
