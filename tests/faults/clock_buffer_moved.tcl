@@ -1,9 +1,16 @@
 # Top database with one leaf buffer of the core clock tree placed 100 um away from its registers, across the
 # middle of the die
-# usage: openroad -no_init -exit tests/faults/clock_buffer_moved.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] [FAULT_BUFFER=NAME] openroad -no_init -exit tests/faults/clock_buffer_moved.tcl
+# (from the repository root)
 
 set database build/grenadier/final/final.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 set name clkbuf_4_5__f_core_clk_regs
+if {[info exists ::env(FAULT_BUFFER)]} {
+  set name $::env(FAULT_BUFFER)
+}
 set offset 100.0
 
 if {[catch {

@@ -1,7 +1,10 @@
 # Placed stage database with the FFT's 128-word register file left unmirrored, so its pins face the west edge
-# usage: openroad -no_init -exit tests/faults/fft_macro_unmirrored.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] openroad -no_init -exit tests/faults/fft_macro_unmirrored.tcl (from the repository root)
 
 set database build/grenadier_stage/scan_place/scan_place.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 
 if {[catch {
   read_db $database

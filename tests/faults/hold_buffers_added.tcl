@@ -1,7 +1,10 @@
 # Top database with 3000 extra delay buffers, as a hold repair at the wrong corner would leave it
-# usage: openroad -no_init -exit tests/faults/hold_buffers_added.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] openroad -no_init -exit tests/faults/hold_buffers_added.tcl (from the repository root)
 
 set database build/grenadier/final/final.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 set count 3000
 
 if {[catch {

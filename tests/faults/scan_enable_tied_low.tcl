@@ -1,7 +1,10 @@
 # Stage database with one scan flop's SE pin tied low, so that flop captures its functional input during shift
-# usage: openroad -no_init -exit tests/faults/scan_enable_tied_low.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] openroad -no_init -exit tests/faults/scan_enable_tied_low.tcl (from the repository root)
 
 set database build/grenadier_stage/final/final.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 
 if {[catch {
   read_db $database

@@ -1,7 +1,10 @@
 # Top database with the stage 1 root clock gate's enable tied high, so the stage block is clocked in idle too
-# usage: openroad -no_init -exit tests/faults/stage_gate_open.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] openroad -no_init -exit tests/faults/stage_gate_open.tcl (from the repository root)
 
 set database build/grenadier/final/final.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 
 if {[catch {
   read_db $database

@@ -2,7 +2,7 @@
 # Stage netlist with every RVT cell swapped to its SLVT twin, as a repair free to use SLVT everywhere would leave it
 set -eu
 
-netlist=build/grenadier_stage/final/final.v
+netlist=${FAULT_NETLIST:-build/grenadier_stage/final/final.v}
 [ -s "$netlist" ] || { echo "error: $netlist not found" >&2; exit 1; }
 
 # sed -i writes a new file, so a linked netlist is left alone

@@ -1,7 +1,10 @@
 # Top database with lane 1's capture strobe buffer placed 60 um east of its flops
-# usage: openroad -no_init -exit tests/faults/strobe_buffer_moved.tcl (from the repository root)
+# usage: [FAULT_DATABASE=ODB] openroad -no_init -exit tests/faults/strobe_buffer_moved.tcl (from the repository root)
 
 set database build/grenadier/final/final.odb
+if {[info exists ::env(FAULT_DATABASE)]} {
+  set database $::env(FAULT_DATABASE)
+}
 set offset 60.0
 
 if {[catch {

@@ -102,8 +102,8 @@ a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `si
 | Item | Result | Source |
 |---|---|---|
 | Bench with two stages, expected vectors from the model (`tests/cases/two_stage`) | 19 of 19 runs pass; 256 cycles per block, latency 1,180 cycles against 1,300 | `signoff run signoff/grenadier_two_stage.toml --only lock,design,bench`, commit 778ce23 |
-| `grenadier_stage_square`, 108.81 x 117.99 um, 65% placed | all 27 checks of its sign-off pass (setup +14.2 ps at SS, hold +0.7 ps at FF, drop 0.33%, 61.6 mW on the workload, an estimate at the register files); the run's figures are not yet in `runs/signoff.csv`, so its `record` check fails and it is not signed off | `signoff run signoff/grenadier_stage_square.toml`, commit fd17ba6 |
-| `grenadier_two_stage`, 271.62 x 136.89 um (aspect 1.98), 16 scan chains of 1,036 to 1,037 flops | placed; the clock-tree trial misses the insertion and skew targets (front branch up to 392 ps at SS against 350 ps, 169 ps of spread over the top's registers against 80 ps); routing and sign-off not done | `make two-stage-cts`, `build/grenadier_two_stage/reports/cts_clock.txt` |
+| `grenadier_stage_square`, 108.81 x 117.99 um, 65% placed | SIGNOFF PASS, 28 checks passed (setup +14.2 ps at SS, hold +0.7 ps at FF, drop 0.33%, 61.6 mW on the workload, an estimate at the register files) | `signoff run signoff/grenadier_stage_square.toml`, commit 3798038 |
+| `grenadier_two_stage`, 271.62 x 136.89 um (aspect 1.98), 16 scan chains of 1,036 to 1,037 flops | routed, 0 router violations; sign-off passes 26 checks and fails slack (setup -389 ps in func at SS), clocks (port skew) and record, listed in `signoff/pending`; drop 1.10%, 142.4 mW. The clock-tree trial (r20) misses insertion (392 ps against 350 ps) and skew | `make two-stage-cts`, `build/grenadier_two_stage/reports/cts_clock.txt` |
 | Release 1.0 from the same checkout | both levels SIGNOFF PASS, every figure as in r18 | run r19, commit 778ce23 |
 
 Open for the derivative: the clock insertion and skew at the top (review finding D1), its routing and sign-off, its
