@@ -7,6 +7,7 @@ CI_TOP_SYNTH ?= build/grenadier/synth/1_2_yosys.v
 .PHONY: ci
 ci:
 	$(SIGNOFF) run signoff/grenadier.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/grenadier_two_stage.toml --only lock,design,bench
 	python3 model/check_vectors.py
 	$(MAKE) stage-place
 	$(SIGNOFF) run signoff/grenadier_stage.toml --early $(CI_STAGE_PLACED)

@@ -28,7 +28,7 @@ FAMILIES = {
 }
 
 # Saturation places of the model, in the order of the two-stage README's table
-SATURATION_PLACES = ("window", "ifft_butterfly", "output")
+SATURATION_PLACES = ("window", "ifft_butterfly", "rotate_w", "output")
 
 EDGE_BLOCKS = {
     "zero": "every sample 0",
@@ -83,8 +83,30 @@ def edge_block(random, kind):
     raise ValueError(kind)
 
 
+# Blocks after the runs' rotation of BLOCKS, each sent once under its own configuration. Block 64 has the levels
+# of the Hilbert kernel around sample 88, block 65 those of stage 2's twiddle multiplier at position 96, found by a
+# search on the model (bit n is sample n, -512 where set, -2048 elsewhere).
+SATURATION_BLOCKS = {
+    "hilbert": "+2047, with -2048 at the odd samples 89 to 169",
+    "twiddle": "-512 and -2048 in runs of 4 and 5, the phase turned at samples 32, 96, 160 and 224",
+}
+HILBERT_LOW = range(89, 170, 2)
+TWIDDLE_PATTERN = 0xF0783C1EF0783C1E0F87C3E10F87C3E0F0783C1EF0783C1E0F87C3E10F87C3E0
+
+
+def saturation_block(kind):
+    n = np.arange(model.N)
+    if kind == "hilbert":
+        return np.where(np.isin(n, HILBERT_LOW), -2048, 2047).astype(np.int64)
+    if kind == "twiddle":
+        bits = np.array([(TWIDDLE_PATTERN >> index) & 1 for index in range(model.N)])
+        return np.where(bits == 1, -512, -2048).astype(np.int64)
+    raise ValueError(kind)
+
+
 def make_blocks():
-    """Every eighth block (7, 15, ..) is an edge block, the others alternate between families A and B."""
+    """Every eighth block (7, 15, ..) is an edge block, the others alternate between families A and B. The
+    saturation blocks follow the BLOCKS of the rotation."""
     # RandomState keeps its stream across NumPy versions, so the committed files regenerate anywhere
     random = np.random.RandomState(SEED)
     per_family = (BLOCKS - len(EDGE_BLOCKS)) // len(FAMILIES)
@@ -109,6 +131,10 @@ def make_blocks():
         blocks.append(samples[start:start + model.N])
         labels.append(name)
         references.append(linear[start:start + model.N])
+    for kind in SATURATION_BLOCKS:
+        blocks.append(saturation_block(kind))
+        labels.append(kind)
+        references.append(None)
     return blocks, labels, references
 
 
@@ -133,6 +159,11 @@ def low_pass_config(family):
     return (band, scale, band, scale)
 
 
+LOW_PASS = 4
+HILBERT = 5
+TWIDDLE = 6
+
+
 def make_configs():
     # Stage 1 keeps every bin but DC at full scale, so the spike block's estimate drives its output into
     # saturation. Stage 2, built only with two stages, keeps every bin at a large scale.
@@ -143,7 +174,26 @@ def make_configs():
         realistic_config(FAMILIES["B"]),
         narrow,
         low_pass_config(FAMILIES["A"]),
+        ((255 << 8) | 1, 0x2800, (127 << 8) | 1, 0x1000),
+        (255 << 8, 0xFFFF, (226 << 8) | 30, 0x1000),
     ]
+
+
+def inverse_imaginary_saturations(x, config):
+    """Outputs ("sum", "difference") of stage 2's inverse butterflies whose imaginary part leaves 14 bits."""
+    traces = ([], [])
+    model.stage_outputs(x, config, 2, traces)
+    steps = traces[1]
+    names = [step[0] for step in steps]
+    found = set()
+    for stage in range(8, 0, -1):
+        index = names.index(f"ifft_b{stage}")
+        _, _, im = steps[index - 1]
+        top, bottom = model.butterfly_pairs(model.N >> stage)
+        for output, value in (("sum", im[top] + im[bottom]), ("difference", im[top] - im[bottom])):
+            if np.any((value < -8192) | (value > 8191)):
+                found.add(output)
+    return found
 
 
 def without_dc(config):
@@ -171,6 +221,10 @@ def readme_text(configs, labels, stages, counts, blind):
     edge_rule = "=====  " + "=" * 50
     edge_rows = "\n".join(
         f"{index:<5}  {EDGE_BLOCKS[label]}" for index, label in enumerate(labels) if label in EDGE_BLOCKS)
+    saturation_rule = "=====  =  " + "=" * max(len(text) for text in SATURATION_BLOCKS.values())
+    saturation_rows = "\n".join(
+        f"{index:<5}  {HILBERT if label == 'hilbert' else TWIDDLE}  {SATURATION_BLOCKS[label]}"
+        for index, label in enumerate(labels) if label in SATURATION_BLOCKS)
     family_rows = "\n".join(
         f"   * - {name}\n     - {family['band'][0]:.2f} to {family['band'][1]:.2f}\n"
         f"     - {family['carrier']:.0f}\n     - {family['ratio']:.2f}" for name, family in FAMILIES.items())
@@ -187,7 +241,9 @@ expected outputs differ."""
 but DC at full scale in stage 1, so the spike block saturates the output. Configuration 4 is a low-pass
 from DC with the upper edge and the scale of configuration 1. It is the only configuration in which bin 0
 enters the estimate at a scale above zero, and every block but {spoken_list(blind)} has a DC bin that changes its output.
-With one stage the link's 12-bit samples cannot saturate the window or the IFFT butterflies."""
+Configurations 5 and 6 serve the saturation blocks of the two-stage derivative, and with one stage only
+their stage 1 settings act. With one stage the link's 12-bit samples cannot saturate the window or the
+IFFT butterflies."""
     else:
         rows = "".join(
             f"   * - {index}\n" + "".join(f"     - {count.get(place, 0)}\n" for place in SATURATION_PLACES)
@@ -205,8 +261,8 @@ estimate at a scale above zero only in configuration 4 and in stage 2 of configu
 configuration 4 every block but {spoken_list(blind)} has a DC bin that changes its output.
 
 Stage 2 takes stage 1's 16-bit output, which a large estimate drives far below the link's range, so its
-window, its inverse butterflies and its output can saturate. The model counts these events over both
-stages and the {BLOCKS} blocks:
+window, its inverse butterflies, its twiddle multipliers and its output can saturate. The model counts
+these events over both stages and the {len(labels)} blocks:
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +270,19 @@ stages and the {BLOCKS} blocks:
    * - J
      - Window
      - IFFT butterflies
+     - Twiddle multipliers
      - Output
-{rows}"""
+{rows}
+
+Configurations 5 and 6 reach the saturation of the imaginary part, which the other configurations leave out
+(see Blocks). In configuration 5, stage 1 keeps every bin but DC at a scale of 0x2800, so each sample of
+block 64 at -2048 leaves stage 1 at about -8,200 and each sample at +2047 at about 1,540. Stage 2 keeps bins
+1 to 127, the positive frequencies, so the imaginary part of its inverse transform is half the Hilbert
+transform of its input. Block 64's alternating samples after sample 88 drive it beyond the 14-bit range
+in both outputs (sum and difference) of the last inverse butterfly. In configuration 6, stage 1 keeps
+every bin at full scale and stage 2 keeps bins 30 to 226. Block 65 drives the imaginary part of the
+span-32 inverse butterfly to -8192 at stream position 96, where the twiddle multiplier that follows turns
+it by 90 degrees to +8192, and its output saturates."""
 
     return f"""Test vectors
 ============
@@ -234,13 +301,13 @@ Every file is read with ``$readmemh`` and holds one value per line, in two's com
      - Lines
      - Contents
    * - ``blocks.hex``
-     - {BLOCKS} x 256
+     - {len(labels)} x 256
      - 12-bit input samples (3 digits), block after block
    * - ``configs.hex``
      - {len(configs)} x 8
      - S1_BAND, S1_SCALE, S2_BAND and S2_SCALE as register values (8 digits), then four lines of zero
    * - ``expected_c0.hex`` to ``expected_c{last}.hex``
-     - {BLOCKS} x 192
+     - {len(labels)} x 192
      - output samples 32 to 223 of each block (4 digits) under configuration J, with STAGES = {stages}
 
 Configurations
@@ -281,6 +348,15 @@ Block  Contents
 {edge_rule}
 {edge_rows}
 {edge_rule}
+
+The runs take the first {BLOCKS} blocks in turn. The saturation blocks follow them, and the spacing run sends
+each once, under its own configuration J:
+
+{saturation_rule}
+Block  J  Contents
+{saturation_rule}
+{saturation_rows}
+{saturation_rule}
 """
 
 
@@ -329,12 +405,20 @@ def main(argv=None):
                 [model.hex_word(v, 32) for config in configs for v in list(config) + [0, 0, 0, 0]])
     for index, outputs in enumerate(expected):
         write_lines(args.out / f"expected_c{index}.hex", [model.hex_word(v, 16) for out in outputs for v in out])
-    blind = dc_blind(blocks, configs[-1], stages)
+    blind = dc_blind(blocks[:BLOCKS], configs[LOW_PASS], stages)
     (args.out / "README.rst").write_text(readme_text(configs, labels, stages, counts, blind))
 
     identity = all(np.array_equal(out, x[model.KEPT]) for out, x in zip(expected[0], blocks))
     # With one stage the link's 12-bit samples saturate nothing, so only two stages are held to it
-    missing = set(SATURATION_PLACES) - set(counts[3]) if stages == 2 else set()
+    missing = set()
+    if stages == 2:
+        missing = {"window", "ifft_butterfly", "output"} - set(counts[3])
+        hilbert = inverse_imaginary_saturations(blocks[BLOCKS], configs[HILBERT])
+        missing |= {f"block {BLOCKS} imaginary {output}" for output in ("sum", "difference") if output not in hilbert}
+        model.saturations.clear()
+        model.block(blocks[BLOCKS + 1], configs[TWIDDLE], stages)
+        if "rotate_w" not in model.saturations:
+            missing.add(f"block {BLOCKS + 1} twiddle multiplier")
 
     if not args.quiet:
         for path in sorted(path for path in args.out.iterdir() if path.is_file()):
@@ -352,7 +436,7 @@ def main(argv=None):
     if not identity:
         sys.exit("error: configuration 0 does not pass the input through")
     if missing:
-        sys.exit(f"error: configuration 3 no longer saturates: {', '.join(sorted(missing))}")
+        sys.exit(f"error: the saturation cases no longer saturate: {', '.join(sorted(missing))}")
 
 
 if __name__ == "__main__":

@@ -113,13 +113,13 @@ reason = "no writable register has bits above 15, so the upper half-word and its
 
 # Coverage
 # Release 1.0's exclusions do not hold with two stages: stage 2 starts blocks, so its tail counter runs, and the
-# window and the inverse butterflies of stage 2 saturate on its 16-bit input. Nothing is excluded. The branches
-# left uncovered are listed in the testbench notes.
+# window, the inverse butterflies and the twiddle multipliers of stage 2 saturate on its 16-bit input. Nothing is
+# excluded.
 
 # Planted faults
 
-# A third channel flop on stage 2's data path alone slips each estimate against its replayed sample, and the
-# bench compares every kept sample of stage 2's output with the model.
+# A third channel flop on the path from stage 1 to stage 2 alone slips each estimate against its replayed sample,
+# and the bench compares every kept sample of stage 2's output with the model.
 [[fault]]
 patch = "tests/faults/channel_flop_one_path.patch"
 fails = "bench"

@@ -5,7 +5,11 @@
 module grenadier_tb;
 
   localparam int NB = 64;
-  localparam int NC = 5;
+  localparam int NV = 66;
+  localparam int NC = 7;
+  localparam int LOW_PASS = 4;
+  localparam int SATURATION_CONFIG = 5;
+  localparam int SPIKE_VECTOR = 23;
   localparam int SLOTS = 65536;
   localparam int LEAD = 24;
   localparam int JITTER_PS = 40;
@@ -117,13 +121,16 @@ module grenadier_tb;
   );
 
   // Vectors
-  logic [15:0] block_samples [NB * 256];
+  // The runs take the first NB vectors in turn, and the saturation vectors after them are sent by number
+  logic [15:0] block_samples [NV * 256];
   logic [31:0] configs [NC * 8];
-  logic [31:0] expected0 [NB * 192];
-  logic [31:0] expected1 [NB * 192];
-  logic [31:0] expected2 [NB * 192];
-  logic [31:0] expected3 [NB * 192];
-  logic [31:0] expected4 [NB * 192];
+  logic [31:0] expected0 [NV * 192];
+  logic [31:0] expected1 [NV * 192];
+  logic [31:0] expected2 [NV * 192];
+  logic [31:0] expected3 [NV * 192];
+  logic [31:0] expected4 [NV * 192];
+  logic [31:0] expected5 [NV * 192];
+  logic [31:0] expected6 [NV * 192];
 
   // Run settings
   string       test_name;
@@ -255,7 +262,9 @@ module grenadier_tb;
         1: return expected1[address][15:0];
         2: return expected2[address][15:0];
         3: return expected3[address][15:0];
-        default: return expected4[address][15:0];
+        4: return expected4[address][15:0];
+        5: return expected5[address][15:0];
+        default: return expected6[address][15:0];
       endcase
     endfunction
 
@@ -273,16 +282,18 @@ module grenadier_tb;
       string directory;
       directory = "tests/cases";
       void'($value$plusargs("cases=%s", directory));
-      for (int i = 0; i < NB * 256; i++)
+      for (int i = 0; i < NV * 256; i++)
         block_samples[i] = 16'hFFFF;
       for (int i = 0; i < NC * 8; i++)
         configs[i] = 32'hFFFF_FFFF;
-      for (int i = 0; i < NB * 192; i++) begin
+      for (int i = 0; i < NV * 192; i++) begin
         expected0[i] = 32'hFFFF_FFFF;
         expected1[i] = 32'hFFFF_FFFF;
         expected2[i] = 32'hFFFF_FFFF;
         expected3[i] = 32'hFFFF_FFFF;
         expected4[i] = 32'hFFFF_FFFF;
+        expected5[i] = 32'hFFFF_FFFF;
+        expected6[i] = 32'hFFFF_FFFF;
       end
       $readmemh({directory, "/blocks.hex"}, block_samples);
       $readmemh({directory, "/configs.hex"}, configs);
@@ -291,17 +302,19 @@ module grenadier_tb;
       $readmemh({directory, "/expected_c2.hex"}, expected2);
       $readmemh({directory, "/expected_c3.hex"}, expected3);
       $readmemh({directory, "/expected_c4.hex"}, expected4);
+      $readmemh({directory, "/expected_c5.hex"}, expected5);
+      $readmemh({directory, "/expected_c6.hex"}, expected6);
 
       // A missing or short file leaves the fill pattern behind
-      for (int i = 0; i < NB * 256; i++)
+      for (int i = 0; i < NV * 256; i++)
         if (block_samples[i] > 16'h0FFF)
           fail($sformatf("%s/blocks.hex is missing or short (line %0d)", directory, i + 1));
       for (int i = 0; i < NC * 8; i++)
         if (configs[i] == 32'hFFFF_FFFF)
           fail($sformatf("%s/configs.hex is missing or short (line %0d)", directory, i + 1));
-      for (int i = 0; i < NB * 192; i++)
+      for (int i = 0; i < NV * 192; i++)
         if (expected0[i] > 32'hFFFF || expected1[i] > 32'hFFFF || expected2[i] > 32'hFFFF || expected3[i] > 32'hFFFF
-            || expected4[i] > 32'hFFFF)
+            || expected4[i] > 32'hFFFF || expected5[i] > 32'hFFFF || expected6[i] > 32'hFFFF)
           fail($sformatf("%s/expected_c*.hex is missing or short (line %0d)", directory, i + 1));
     endtask
 
@@ -392,13 +405,13 @@ module grenadier_tb;
       return first_edge_ps + latest + longint'(slot) * period_ps;
     endfunction
 
-    static task automatic account(input int block, input int fate, input int slot);
+    static task automatic account(input int block, input int vector, input int fate, input int slot);
       case (fate)
         GOOD: begin
           if (!current_enable)
             fail("bench error: good block sent with ENABLE = 0");
           expect_block.push_back(block);
-          expect_vector.push_back(vector_of(block));
+          expect_vector.push_back(vector);
           expect_config.push_back(current_config);
           expect_marker_slot.push_back(slot);
           expect_marker_ps.push_back(marker_ps(slot));
@@ -414,15 +427,13 @@ module grenadier_tb;
     endtask
 
     // One block: marker_lanes carry the marker, delay_lane arrives delay bit times late, length samples are sent
-    static task automatic put_block_ext(input int block, input int fate, input bit [2:0] marker_lanes,
-                                 input int delay_lane, input int delay, input int length);
+    static task automatic put_samples(input int block, input int vector, input int fate, input bit [2:0] marker_lanes,
+                                      input int delay_lane, input int delay, input int length);
       int start;
-      int vector;
       int offset;
       logic [11:0] sample;
       lead_in();
       start = cursor;
-      vector = vector_of(block);
       for (int lane = 0; lane < 3; lane++) begin
         offset = (lane == delay_lane) ? delay : 0;
         for (int i = 0; i < offset; i++)
@@ -433,10 +444,15 @@ module grenadier_tb;
           slot_word[lane][start + offset + i] = {i == 0 && marker_lanes[lane], sample[4 * lane +: 4]};
         end
       end
-      account(block, fate, start);
+      account(block, vector, fate, start);
       cursor = start + length + ((delay_lane >= 0) ? delay : 0);
       last_block_end = cursor;
       last_marker_slot = start;
+    endtask
+
+    static task automatic put_block_ext(input int block, input int fate, input bit [2:0] marker_lanes,
+                                        input int delay_lane, input int delay, input int length);
+      put_samples(block, vector_of(block), fate, marker_lanes, delay_lane, delay, length);
     endtask
 
     static task automatic put_block(input int block, input int fate);
@@ -447,6 +463,14 @@ module grenadier_tb;
       put_block(block, fate);
       if (spacing > 256)
         put_idle(spacing - 256);
+    endtask
+
+    // A vector chosen by number, under a configuration written once the block ahead has been accepted
+    static task automatic put_configured(input int block, input int vector, input int config_index);
+      wait_slot(last_marker_slot + 40);
+      program_config(config_index, 1'b0);
+      put_samples(block, vector, GOOD, 3'b111, -1, 0, 256);
+      put_idle(32);
     endtask
 
     // AXI4-Lite master, driven half a core cycle before each ctrl_clk edge
@@ -840,6 +864,12 @@ module grenadier_tb;
       // rotator sums that the field blocks leave out
       for (int vector = 7; vector < NB; vector += 8)
         put_spaced(block_of_vector(vector), GOOD, 288);
+
+      // The saturation vectors under their own configurations, then the spike block under configuration 3, whose
+      // estimate saturates stage 1's output
+      put_configured(NB, NB, SATURATION_CONFIG);
+      put_configured(NB + 1, NB + 1, SATURATION_CONFIG + 1);
+      put_configured(NB + 2, SPIKE_VECTOR, 3);
       finish_run(3'b111);
     endtask
 
@@ -1216,19 +1246,19 @@ module grenadier_tb;
 
       // A new configuration for each block, written while earlier blocks are in the stages. Blocks 260 cycles
       // apart reach a stage before the block ahead of them leaves its mask.
-      // Every third block takes configuration 4, the only one whose band starts at bin 0 with a scale above
-      // zero, so that the DC bin of a spectrum reaches the output.
+      // Every third block takes the low-pass configuration, whose stage 1 band starts at bin 0 with a scale above
+      // zero, so that the DC bin of a spectrum reaches the output. The others take the first four at random.
       previous = -1;
       set_enable(1'b1);
       for (int k = 0; k < 12; k++) begin
         if (k > 0)
           wait_slot(last_marker_slot + 40);
         if (k % 3 == 2)
-          config_index = NC - 1;
+          config_index = LOW_PASS;
         else begin
-          config_index = random_below(NC - 1);
+          config_index = random_below(LOW_PASS);
           if (config_index == previous)
-            config_index = (config_index + 1) % (NC - 1);
+            config_index = (config_index + 1) % LOW_PASS;
         end
         previous = config_index;
         program_config(config_index, k % 2 == 1);
