@@ -243,6 +243,36 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 
      - 
      - :doc:`r20_two_stage_clock_trial`
+   * - r21
+     - two-stage top
+     - routed and signed off; 26 checks pass, slack, clocks and record fail
+     - -389.0 (func)
+     - 
+     - -7.9 (func), -74.6 (shift)
+     - 
+     - 0 router violations
+     - 
+     - :doc:`r21_two_stage_routed`
+   * - r22
+     - two-stage top
+     - clock-tree trials with regional taps; all later than r20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r22_two_stage_clock_taps`
+   * - r23
+     - both, one stage
+     - release 1.0 from a clean clone of a44ca69, to the hand-off views; reproduces r18
+     - 0
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r23_one_stage_rebuilt`
 
 RTL freeze
 ----------

@@ -88,6 +88,14 @@ foreach lane {0 1 2} {
 }
 detailed_placement
 
+# Regional taps, where the settings ask for them
+set use_taps [expr {[info exists clock_taps] && $clock_taps}]
+set tree_net_option {}
+if {$use_taps} {
+  source $::env(FLOW_DIR)/top/clock_taps.tcl
+  set tree_net_option [list -clk_nets $clock_tree_nets]
+}
+
 # Trees
 # One LVT buffer family for every clock, with clock wires estimated on M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -98,7 +106,8 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_net_option
 
 # Leaf buffers beside their registers
 # The builder keeps its buffers off the stage block and the SRAMs, so the
@@ -459,11 +468,49 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# Taps
+# With regional taps every region is padded on its own at its tap, and the
+# late-leaf moves below are not needed. If a region arrives later than the
+# stage block's registers, the stage pins are padded first, so that the
+# latest region sets the target and the blocks follow it.
+if {$use_taps} {
+  set latest -inf
+  dict for {branch taps} $clock_taps_made {
+    dict for {region entry} $taps {
+      set pins [sinks_below [lindex $entry 1]]
+      if {[llength $pins] > 0} {
+        set mean [mean_arrival $pins slow]
+        puts [format "tap %-9s %-6s %4d registers, mean %.1f ps" $branch $region [llength $pins] $mean]
+        set latest [expr {max($latest, $mean)}]
+      }
+    }
+  }
+  if {$latest > $target} {
+    set stage_insertion [expr {$target - [mean_arrival [lmap inst [instances_of grenadier_stage] \
+      {get_pins [$inst getName]/core_clk}] slow]}]
+    foreach stage [instances_of grenadier_stage] {
+      set pin [get_pins [$stage getName]/core_clk]
+      set net [[$stage findITerm core_clk] getNet]
+      pad_loads stage_[$stage getName] $net [list $pin] [list $pin] [expr {$latest - $stage_insertion}]
+    }
+    set target [stage_clock_target]
+  }
+  dict for {branch taps} $clock_taps_made {
+    dict for {region entry} $taps {
+      lassign $entry tap tap_net
+      set pins [sinks_below $tap_net]
+      if {[llength $pins] > 0} {
+        pad_loads tap_${branch}_$region [[$tap findITerm A] getNet] [list [get_pins [$tap getName]/A]] $pins $target
+      }
+    }
+  }
+}
+
 set late_limit 15.0
 set near_gate 50000
 set far_driver 50000
 set rehung 0
-foreach gate {front back} {
+foreach gate [expr {$use_taps ? {} : {front back}}] {
   set gate_net [gate_net $gate]
   set gate_inst [[block] findInst u_gate_$gate.u_icg]
   set branch_mean [mean_arrival [sinks_below $gate_net] slow]
@@ -504,8 +551,47 @@ foreach gate {front back} {
 }
 puts "late leaves moved onto their gates: $rehung"
 
-pad_branch front [gate_net front] $target
-pad_branch back [gate_net back] $target
+# Cells of the taps, their repeaters and their pads, which the branch and
+# trunk padding below leave alone
+proc is_tap_cell {name} {
+  return [regexp {^(clkrep_|clktap_|clkpad_tap_)} $name]
+}
+proc untapped_loads {net} {
+  set loads {}
+  foreach pin [branch_loads $net] {
+    if {![is_tap_cell [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+proc pins_below_loads {loads} {
+  set pins {}
+  foreach load $loads {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[sinks_below $output]
+      }
+    } else {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
+foreach gate {front back} {
+  if {$use_taps} {
+    set loads [untapped_loads [gate_net $gate]]
+    if {[llength $loads] > 0} {
+      pad_loads $gate [gate_net $gate] $loads [pins_below_loads $loads] $target
+    }
+  } else {
+    pad_branch $gate [gate_net $gate] $target
+  }
+}
 
 # The always-on registers hang off the trunk beside the gates: each group of
 # trunk loads that leads to no gate gets its own chain.
@@ -524,7 +610,7 @@ foreach net $trunk {
       lappend pins [clock_pin_of $iterm]
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [lsearch -exact $trunk $output] >= 0} {
+      if {$output eq "NULL" || [lsearch -exact $trunk $output] >= 0 || [is_tap_cell [$inst getName]]} {
         continue
       }
       lappend loads [get_pins [$inst getName]/A]
@@ -537,8 +623,65 @@ foreach net $trunk {
   }
 }
 
+# Early leaves
+# Where the settings set pad_early_leaves, every leaf of the front, back and
+# always-on trees whose registers arrive more than a pad ahead of the target
+# gets pads of its own ahead of its buffer. With two stage blocks the front
+# registers beside the root gates come out 60 ps ahead of those in the west
+# strip, whose trunk crosses the first block, and the branch padding, which
+# moves a branch's mean, cannot close that.
+if {[info exists pad_early_leaves] && $pad_early_leaves} {
+  set padded 0
+  foreach root [list [gate_net front] [gate_net back] [port_net core_clk]] {
+    foreach entry [leaf_nets_below $root] {
+      lassign $entry net driver
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set pins [sinks_below $net]
+      if {[llength $pins] == 0 || $target - [mean_arrival $pins slow] <= 12.0} {
+        continue
+      }
+      pad_loads leaf_$padded [[$buffer findITerm A] getNet] [list [get_pins [$buffer getName]/A]] $pins $target
+      incr padded
+    }
+  }
+  puts "early leaves padded: $padded"
+}
+
 # The control registers meet the core registers over the 2:1 paths
 pad_branch control [port_net ctrl_clk] $target
+
+# Lane write sides
+# In shift every clock pin carries the scan clock, and the lane registers
+# then launch into the core registers about as much earlier as the strobe
+# tree is shorter than the core tree. With the derivative's core tree that is
+# over 300 ps, more than delay cells on the lane side of the core inputs can
+# make up without breaking the one-period bound of the same paths in func.
+# Where the settings give strobe_lag, every strobe register but the capture
+# flops is padded to the core target less that lag. The capture flops keep
+# their short strobe, and the flow's hold repair delays their data into the
+# write side, whose setup gains the same.
+if {[info exists strobe_lag]} {
+  foreach lane {0 1 2} {
+    set net [port_net lane${lane}_strobe]
+    set capture_pins [sinks_below [[block] findNet clknet_capture_lane$lane]]
+    set loads {}
+    foreach pin [branch_loads $net] {
+      if {[get_full_name [get_cells -of_objects $pin]] ne "clkbuf_capture_lane$lane"} {
+        lappend loads $pin
+      }
+    }
+    set pins {}
+    foreach pin [sinks_below $net] {
+      if {[lsearch -exact $capture_pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+    pad_loads strobe_lane$lane $net $loads $pins [expr {$target - $strobe_lag}]
+  }
+}
 detailed_placement
 
 
@@ -568,6 +711,11 @@ proc tree_report {title} {
   return $text
 }
 write_report cts_clock.txt [tree_report "clock arrivals, rising edge, placement parasitics, clock wires on M5"]
+
+# A clock-tree trial (CTS_TRIAL=1) ends here, with the arrivals written
+if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL) eq "1"} {
+  exit
+}
 
 # Timing repair at both corners
 set_dont_use $repair_dont_use

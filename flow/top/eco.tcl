@@ -83,7 +83,10 @@ if {$mode eq "func"} {
 
   # A branch more than half a pad late gives back the pads of its root
   # chain, one at a time: the pad on the root net goes, and its loads move
-  # up onto that net.
+  # up onto that net. Only the branch's own chain counts: the chains of its
+  # late leaves, which hang on the same net, bring a group of registers to
+  # the branch's mean, and taking them away left those registers 170 ps
+  # early in the two-stage top (run r21).
   proc unpad_branch {name root_command target} {
     set removed 0
     set start [mean_arrival [sinks_below [eval $root_command]] slow]
@@ -92,7 +95,7 @@ if {$mode eq "func"} {
       set net [eval $root_command]
       set pad ""
       foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match clkpad_* [[$iterm getInst] getName]]} {
+        if {![$iterm isOutputSignal] && [string match clkpad_${name}_* [[$iterm getInst] getName]]} {
           set pad [$iterm getInst]
         }
       }

@@ -20,3 +20,17 @@ set stage_gap 8.0
 # the chain_run flop.
 set clock_pin_between_stages 1
 set stage_gates_at_pins 1
+
+# Regional clock taps (flow/top/clock_taps.tcl) were tried in run r22 and
+# are left off: the builder's trees below the taps came out deeper than the
+# single tree, and the top's registers arrived later.
+set clock_taps 0
+
+# Leaves of the core trees that arrive more than a pad ahead of the target
+# get pads of their own (flow/top/cts.tcl).
+set pad_early_leaves 1
+
+# The lane write sides are padded to the core target less this lag (ps), so
+# that in shift the lane registers do not launch far ahead of the core
+# registers (flow/top/cts.tcl).
+set strobe_lag 30.0
