@@ -184,8 +184,9 @@ before it was built. Each row names what covers the case so far, and what does n
      - serious
      - The root sits in the north channel midway between the two blocks' clock pins, and each block's root gate
        stands over its pin.
-     - clock-tree trial of run r20: both pins within 1.1 ps, but the front branch reaches 392 ps and the top's
-       spread is 169 ps, so the case is open; ``scripts/clock_skew`` has not yet judged the routed top
+     - open. ``scripts/clock_skew`` on the routed top of run r24: both blocks' registers within 2.5 ps of each
+       other (stage 1 at a mean of 308.1 ps, stage 2 at 305.6 ps), but the west strip's registers reach 415.0 ps
+       at SS and the skew over all levels is 208.7 ps. Regional taps (run r22) came out later
    * - D2
      - Two 161.9 x 84.5 um stage blocks need about 370 um side by side (3.7:1) or 193 um stacked, so the 2:1 die at
        54% cannot hold them.
@@ -201,7 +202,7 @@ before it was built. Each row names what covers the case so far, and what does n
      - Flops are added to both paths together, in equal numbers, and the bench compares stage 2's output bit for
        bit.
      - bench with two stages against the model's vectors (19 of 19 runs pass); the planted case
-       ``tests/faults/channel_flop_one_path.patch`` is written but not yet listed as a fault of sign-off
+       ``tests/faults/channel_flop_one_path.patch``, a fault of the top's sign-off, fails the bench (run r24)
    * - D4
      - Rotated by 90 degrees, the stage's M6 supply pins run parallel to the top's M7 straps and no via lands.
      - serious
@@ -213,4 +214,4 @@ before it was built. Each row names what covers the case so far, and what does n
      - serious
      - The M7 pitch is stretched so that each block's centre line gets a strap pair, placed by query of the
        block instances.
-     - sign-off's ``ir`` check on the routed top, which passes
+     - sign-off's ``ir`` check on the routed top, which passes (0.96% in run r24)

@@ -514,3 +514,103 @@ not selected while ``scan_en`` is 1, but sign-off times them, and the functional
 are asynchronous in func. The flow gives each one delay cells beside its synchronizer after the clock tree, until
 its shift hold slack reaches 15 ps at both corners. In func the same paths keep their one-period bound with more
 than 500 ps to spare.
+
+Two-stage derivative
+--------------------
+
+The derivative is the same RTL with ``STAGES`` = 2: x1 = x - est(x) in stage 1 and x2 = x - est(x1) in stage 2,
+with the replay buffer playing each block three times. Its top, ``grenadier_two_stage``, is the top module
+synthesized with the define ``GRENADIER_STAGES=2`` (``flow/two_stage/config.mk``); release 1.0's files keep
+``STAGES`` at 1. The ports, clocks, modes, port budgets and pin edges are release 1.0's.
+
+Stage block
+~~~~~~~~~~~
+
+Two of release 1.0's stage blocks (161.9 x 84.5 um) do not fit the 2:1 die side by side (about 370 um of width) and
+stacked they leave it about half empty. The stage netlist is therefore hardened a second time as
+``grenadier_stage_square``, 108.81 x 117.99 um at about 66% (``flow/stage_square/settings.tcl``). Its floorplan
+follows 1.0's: the FFT's register files at the west edge and the IFFT's at the east edge with their pins facing
+the logic, and the pin edges of 1.0. Its clock tree reaches its registers 192.3 ps after its pin on average at SS
+(its slow view's mean), it drops 0.33%, and it signs off on its own (``signoff/grenadier_stage_square.toml``).
+
+Arrangement
+~~~~~~~~~~~
+
+.. list-table:: Floorplan of the two-stage top (the placement of runs r20 to r22)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 271.62 x 136.89 um (37,182 um\ :sup:`2`, aspect 1.98)
+   * - core
+     - 269.46 x 134.73 um, 53.9% full at the floorplan over all levels
+   * - replay SRAMs
+     - two ``fakeram_256x64``, stacked in the west strip at x = 9.07 um, mirrored so their pins face east
+   * - ``u_stage1``
+     - R0 at (37.91, 9.45) um
+   * - ``g_stage2.u_stage2``
+     - R0 at (156.71, 9.45) um
+   * - channels
+     - 9.99 um between the blocks, 8.37 um north and south of them
+   * - core clock pin
+     - north edge at x = 151.72 um, midway between the two blocks' clock pins
+
+The west strip holds the lane receivers, the aligner, the replay writer and readers and stage 1's block records.
+Replay reader C's data reaches stage 2's ``rep_data`` through the south channel under stage 1. Stage 1's outputs
+cross the 10 um channel into stage 2. The output unit and the stream pins are at the east.
+
+The RTL puts two channel flops on each path into stage 2, from stage 1 and from reader C, and reader C starts a
+fixed 557 cycles after reader B. Flops are only ever added to both paths together (finding D3 of the design
+review): the bench compares every kept sample of stage 2's output bit for bit, and the planted case
+``tests/faults/channel_flop_one_path.patch``, one more flop on the path from stage 1 alone, fails it.
+
+Latency
+~~~~~~~
+
+The second stage adds its 557 cycles and the two channel flops to release 1.0's 621 cycles: 1,180 cycles from the
+marker at the pins to the first kept sample, which the bench measures in its workload run, against the bound of
+1,300. A block is taken every 256 cycles, as with one stage.
+
+Clock trunk
+~~~~~~~~~~~
+
+The core clock enters midway between the blocks' clock pins, and each block's root gate stands over its pin, so
+that both blocks see the clock within about 1 ps of each other (116.8 ps at SS, run r20). The front and back gates
+and ``chain_run`` stand under the clock pin. The top's registers are padded towards the blocks' registers, about
+309 ps at SS: 116.8 ps at the pin and 192.3 ps inside the block.
+
+The front branch is the hard part. Its registers lie in the west strip, about 120 um from its gate, and in the north
+channel beside the gate. Each buffer level costs 25 to 35 ps at SS, and the port to a gate's output takes 84 ps, so
+the west strip's registers come out at about 340 to 390 ps, past the stage target, while those beside the gate
+come out near 270 ps (runs r20 and r22). The flow keeps the builder's trees, moves late leaves beside the gates onto
+the gate behind pads of their own, and pads every leaf that arrives more than a pad ahead of the target. Regional
+taps with repeater chains were tried (run r22) and came out later. On routed wires (run r24) the blocks'
+registers arrive at 294 to 344 ps at SS and the top's at 206 to 415 ps, so the derivative's core insertion and skew
+targets (350 ps and 80 ps) are open; ``signoff/pending`` and the README give the figures.
+
+In shift every clock pin carries the scan clock, and the lane registers would launch into the core registers a
+whole core tree ahead. With one stage the flow gives those core inputs delay cells; with the derivative's later tree
+the cells needed came to about 180 ps an input and broke the same paths in func (run r21). The derivative instead
+pads the lane write sides of the strobe trees, every strobe register but the ten capture flops of each lane, to the
+core target less 30 ps. The capture flops keep their one buffer from the strobe pin, which the strobe insertion and
+spread figures measure, and the flow's hold repair delays their data into the write side. Sign-off, however, holds
+the registers on port paths within 5% of the period of their clock's mean arrival, and the capture flops then sit
+about 230 ps ahead of the strobe's mean, so this arrangement fails sign-off's clock-port check (run r24). It cannot
+be met together with the strobe insertion figure and shift hold until the core tree is shorter.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The top's grid is 1.0's: rails on M1 and M2, straps on M5 and M6 at 5.4 um, M7 strap pairs of 0.608 um, M8 at
+5.4 um and M9 at 21.6 um, both 1.6 um wide. The M7 pitch is chosen so that one VSS and VDD pair meets the centre
+line of each block: the centres stand 118.8 um apart, eleven pitches of 10.8 um, so the pitch stays 10.8 um and the
+offset is 4.477 um from the core's edge (``flow/top/pdn.tcl`` places them by query). Run r24 dropped 0.96% at the
+top on 142.8 mW of workload power, inside the top's 1.5%, and each block drops 0.33% inside its own 0.5%.
+
+Scan
+~~~~
+
+There are 16 chains. Chain N runs through top segment N, then stage 1's chain N, then stage 2's chain N, to
+``scan_out[N]``, with a lockup latch wherever it changes clock tree. The longest chain holds 1,037 flops, and the
+chains are balanced within 5%.

@@ -468,6 +468,20 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# Stage pins padded until the block's registers meet a later top branch:
+# the block's registers then follow the top's rather than the other way
+# round. Returns the new target.
+proc pad_stage_pins {target latest} {
+  set stage_insertion [expr {$target - [mean_arrival [lmap inst [instances_of grenadier_stage] \
+    {get_pins [$inst getName]/core_clk}] slow]}]
+  foreach stage [instances_of grenadier_stage] {
+    set pin [get_pins [$stage getName]/core_clk]
+    set net [[$stage findITerm core_clk] getNet]
+    pad_loads stage_[$stage getName] $net [list $pin] [list $pin] [expr {$latest - $stage_insertion}]
+  }
+  return [stage_clock_target]
+}
+
 # Taps
 # With regional taps every region is padded on its own at its tap, and the
 # late-leaf moves below are not needed. If a region arrives later than the
@@ -486,14 +500,7 @@ if {$use_taps} {
     }
   }
   if {$latest > $target} {
-    set stage_insertion [expr {$target - [mean_arrival [lmap inst [instances_of grenadier_stage] \
-      {get_pins [$inst getName]/core_clk}] slow]}]
-    foreach stage [instances_of grenadier_stage] {
-      set pin [get_pins [$stage getName]/core_clk]
-      set net [[$stage findITerm core_clk] getNet]
-      pad_loads stage_[$stage getName] $net [list $pin] [list $pin] [expr {$latest - $stage_insertion}]
-    }
-    set target [stage_clock_target]
+    set target [pad_stage_pins $target $latest]
   }
   dict for {branch taps} $clock_taps_made {
     dict for {region entry} $taps {
@@ -550,6 +557,18 @@ foreach gate [expr {$use_taps ? {} : {front back}}] {
   incr rehung [llength $late_buffers]
 }
 puts "late leaves moved onto their gates: $rehung"
+
+# Where the settings set stage_pins_follow, a front branch that arrives more
+# than a pad after the stage block's registers sets the target: the stage
+# pins are padded to it, and every other branch then pads to the new target.
+# In the two-stage top the west strip's registers cannot come earlier than
+# about 340 ps at SS, while the blocks' registers sit near 310 ps.
+if {[info exists stage_pins_follow] && $stage_pins_follow} {
+  set front_mean [mean_arrival [sinks_below [gate_net front]] slow]
+  if {$front_mean - $target > 12.0} {
+    set target [pad_stage_pins $target $front_mean]
+  }
+}
 
 # Cells of the taps, their repeaters and their pads, which the branch and
 # trunk padding below leave alone

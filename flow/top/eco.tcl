@@ -133,6 +133,171 @@ if {$mode eq "func"} {
   read_constraints
   set_propagated_clock [all_clocks]
 
+  # Port registers at the mean
+  # Where the settings set eco_port_balance, every core register on a path
+  # from or to a data or scan port (sign-off counts the scan ports' paths in
+  # func too) is brought within 25 ps of the mean core arrival
+  # that the port budgets count from, at SS and FF: sign-off allows 44 ps at
+  # each corner. The early leaves' pads are LVT and the trees SLVT, so a
+  # padded leaf can be early at SS and late at FF. An early register gets
+  # pads on its own clock pin, a late one loses one pad of its leaf. Moving a
+  # late register up its branch and padding it there was tried (run r24)
+  # and left it 105 ps late once routed, with 150 hold misses behind it.
+  if {[info exists eco_port_balance] && $eco_port_balance} {
+    set core_pins [concat [sinks_below [port_net core_clk]] [sinks_below [gate_net front]] \
+      [sinks_below [gate_net back]]]
+    set core_registers [dict create]
+    foreach pin $core_pins {
+      dict set core_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+    }
+    proc is_sequential {inst} {
+      set master [$inst getMaster]
+      return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
+    }
+    set port_registers [dict create]
+    foreach port [[block] getBTerms] {
+      set name [$port getName]
+      set net [$port getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {_clk$|_strobe$|^lane|_rst_n$|^scan_en$} $name]} {
+        continue
+      }
+      set forward [expr {[$port getIoType] eq "INPUT"}]
+      set nets [list $net]
+      set seen [dict create]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen [$current getName]]} {
+          continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+          if {[$iterm isOutputSignal] == $forward} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[is_sequential $inst]} {
+            if {[dict exists $core_registers [$inst getName]]} {
+              dict set port_registers [$inst getName] [dict get $core_registers [$inst getName]]
+            }
+            continue
+          }
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] == $forward && [$term getNet] ne "NULL" &&
+                [[$term getNet] getSigType] eq "SIGNAL"} {
+              lappend nets [$term getNet]
+            }
+          }
+        }
+      }
+    }
+    set balance_lines ""
+    set window 25.0
+    set padded_ports 0
+    foreach scene {slow fast} {
+      set mean_$scene [mean_clock_arrival core_clk $scene]
+    }
+    dict for {name pin} $port_registers {
+      set arrivals [clock_arrivals [list $pin]]
+      set slow_offset [expr {[lindex [dict get $arrivals slow] 0] - $mean_slow}]
+      set fast_offset [expr {[lindex [dict get $arrivals fast] 0] - $mean_fast}]
+      set action ""
+      if {$slow_offset > $window || $fast_offset > $window} {
+        # the nearest pad of an early leaf above the register goes
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+          set driver ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+          }
+          if {[string match clkpad_leaf_* [$driver getName]]} {
+            set above [[$driver findITerm A] getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+              if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+              }
+            }
+            odb::dbInst_destroy $driver
+            foreach iterm $loads {
+              $iterm disconnect
+              $iterm connect $above
+            }
+            odb::dbNet_destroy $net
+            set action "one leaf pad removed"
+            break
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+      } elseif {$slow_offset < -$window && $fast_offset < $window / 2} {
+        set added 0
+        while {$slow_offset < -$window && $fast_offset < $window / 2 && $added < 3} {
+          set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {microns $value}]
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location $location \
+            -buffer_name clkpad_port_$padded_ports -net_name clknet_pad_port_$padded_ports
+          incr padded_ports
+          incr added
+          set arrivals [clock_arrivals [list $pin]]
+          set slow_offset [expr {[lindex [dict get $arrivals slow] 0] - $mean_slow}]
+          set fast_offset [expr {[lindex [dict get $arrivals fast] 0] - $mean_fast}]
+        }
+        set action "$added pads on its clock pin"
+      }
+      append balance_lines [format "%-64s %+7.1f %+7.1f  %s\n" $name $slow_offset $fast_offset $action]
+    }
+    append report [format "port registers against the mean core arrival (%.1f ps SS, %.1f ps FF), offset at SS and FF\n" \
+      $mean_slow $mean_fast]
+    append report $balance_lines
+    puts $balance_lines
+  }
+
+  # Clock slew on routed wires
+  # Where the settings give eco_clock_slew_ps, the driver of every clock net
+  # with a load over that slew at SS takes the next drive strength. Sign-off
+  # holds clock pins to 60 ps at TT, about 78 ps at SS, and the tree step's
+  # 72 ps on placement estimates left four pins at 61.8 ps at TT once routed
+  # (run r24).
+  if {[info exists eco_clock_slew_ps]} {
+    set slew_lines ""
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $eco_clock_slew_ps} {
+        continue
+      }
+      set bigger [next_size $driver]
+      if {$bigger eq ""} {
+        append slew_lines [format "%-40s %6.1f ps, no larger size of %s\n" [$net getName] $worst [[$driver getMaster] getName]]
+        continue
+      }
+      append slew_lines [format "%-40s %6.1f ps, %s from %s to %s\n" [$net getName] $worst [$driver getName] \
+        [[$driver getMaster] getName] [$bigger getName]]
+      $driver swapMaster $bigger
+    }
+    append report "clock nets over $eco_clock_slew_ps ps of slew at SS, drivers resized\n$slew_lines"
+    puts $slew_lines
+  }
+
   # Setup from the data inputs
   # Their budgets count from the register nearest the mean clock arrival,
   # which this session, with both corners loaded, picks about 30 ps later
@@ -323,7 +488,8 @@ if {$mode eq "func"} {
   if {[llength $scan_endpoints] == 0} {
     error "no register behind the scan inputs"
   }
-  lassign [pad_lane_hold $scan_endpoints 20.0 4 eco_scan_hold {}] scan_added scan_lines
+  set scan_cells [expr {[info exists scan_hold_cells] ? $scan_hold_cells : 4}]
+  lassign [pad_lane_hold $scan_endpoints 20.0 $scan_cells eco_scan_hold {}] scan_added scan_lines
   append report "first scan inputs of the top chains, shift mode, hold slack before and after (ps)\n$scan_lines"
   append report "scan inputs [llength $scan_endpoints], delay cells $scan_added\n"
 

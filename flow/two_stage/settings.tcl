@@ -34,3 +34,10 @@ set pad_early_leaves 1
 # that in shift the lane registers do not launch far ahead of the core
 # registers (flow/top/cts.tcl).
 set strobe_lag 30.0
+
+# Routed ECO (flow/top/eco.tcl): port registers within 25 ps of the mean
+# core arrival at SS and FF, clock drivers resized above 66 ps of slew at SS,
+# and up to 8 delay cells on each top chain's first scan input in shift.
+set eco_port_balance 1
+set eco_clock_slew_ps 66.0
+set scan_hold_cells 8
