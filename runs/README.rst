@@ -273,6 +273,26 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656 (top), 7,167 (stage)
      - :doc:`r23_one_stage_rebuilt`
+   * - r24
+     - two-stage top
+     - routed, ECO and sign-off: 27 checks pass; clocks (port skew), slack (hold on four scan links) and record open
+     - +10.0
+     - 
+     - -4.1 (FF)
+     - 
+     - 0, clean
+     - 2,369 (top)
+     - :doc:`r24_two_stage_signoff`
+   * - r25
+     - both tops
+     - further DRC draws: 15 at release 1.0's top, 2 at the two-stage top, all clean
+     - 
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`r25_drc_draws`
 
 RTL freeze
 ----------

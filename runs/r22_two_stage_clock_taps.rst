@@ -58,6 +58,11 @@ registers in the south channel under the second block, 210 um of wire from the b
 the blocks to the latest region then lifted every register past 380 ps. Small regions (5 and 6 registers) drew
 long leaf wires whichever way they were treated.
 
+A fifth trial kept the builder's trees with the early-leaf padding of run r24 and padded the stage pins until the
+blocks' registers met the front branch's mean (``stage_pins_follow``, left off): the stage pins came to 160.2 ps and
+the top's core registers to 325.4 to 421.9 ps (spread 96.6 ps), against 273.5 to 392.4 ps without it. The pads that
+lift the early leaves overshoot by up to 50 ps, so raising the target raised the latest registers too.
+
 The taps are left in the flow, switched off in the derivative's settings (``clock_taps 0``). The next run keeps the
 builder's trees and pads each leaf that arrives more than a pad ahead of the target (``pad_early_leaves``), which
 lifts the early registers beside the root gates without moving the late ones.

@@ -52,6 +52,13 @@ The figure scripts on variant c (``make two-stage-figures``, signed-off netlists
    LVT 35914  RVT 80644  SLVT 328  of 116886 cells
    PENDING utilization  56.1% of the top's core over all levels, outside the planned 52 to 56% around 54%
 
+The idle ratio came to 1.45% (1.043 mW of standard cells parked after traffic over 71.8 mW at full load, TT),
+after ``scripts/idle_ratio`` was corrected to read sign-off's ``power.workload`` as a run name: the two-stage
+configuration names its run ``test=workload,cases=two_stage``, which the script had passed to the bench as one
+plusarg, so its first attempt failed with "unknown run". Flat timing over the top and both stage copies missed:
+setup -23.3 ps in func at SS on 8 endpoints and hold -30.4 ps in func at FF on 11 endpoints (shift met), which the
+top's sign-off, timing the blocks through their views, does not see.
+
 Scan shift through all 16 chains of both final netlists passed (longest 1,037 at the top, 431 in the stage), the
 four-state reset check passed (15 control outputs known within 615 core cycles), and ``make handoff-two-stage``
 wrote the views and passed ``scripts/liberty_check`` (worst difference +1.01 ps on an arc of 478.4 ps).

@@ -22,7 +22,8 @@ step passed. `signoff run --release` then ran at each level on that build.
   `--release`: SIGNOFF PASS, both planted faults caught.
 - `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
   antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
-- `signoff/pending` is empty.
+- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open items and the DRC
+  coverage of further draws (see below), none of them a miss of release 1.0's checks.
 - The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
   them.
 
@@ -31,8 +32,11 @@ Things to know about these results:
 - Figures at the stage's register files and the top's replay SRAMs rest on abstract views with typical-only timing
   and the power that the specification assigns, so they are estimates there. Sign-off says so in its notes.
 - ASAP7 has no LVS deck, so sign-off's `lvs` traces the GDS's metal and vias to the cells' pins and extracts no
-  devices. Its `drc` ran the kit's deck on a sample of windows (sign-off's default draw). The kit has no antenna
-  rules, so `antenna` is not applicable.
+  devices. Its `drc` ran the kit's deck on a sample of windows (sign-off's default draw, 47 of 231 at the top).
+  Fourteen further draws on run r23's rebuild of the same layout ([runs/r25_drc_draws.rst](runs/r25_drc_draws.rst))
+  were all clean and bring the windows checked to 111 of 231 (48.1%); the draws favour the die's edges, so most of
+  the die is still not covered (row `drc_coverage` of `signoff/pending`). The kit has no antenna rules, so `antenna`
+  is not applicable.
 - The thinnest margins are hold at FF: +5.0 ps in shift mode at the top, from a lane FIFO register into the aligner,
   +6.7 ps in func at the top and +6.4 ps in the stage block. The constraints' 8 ps of hold uncertainty is already counted in them.
 - At the top, sign-off's setup slack is 0 in every mode and corner because the scan lockup latches borrow. On the
@@ -97,19 +101,52 @@ The derivative is the same RTL built with `STAGES = 2` (`-DGRENADIER_STAGES=2`):
 a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `signoff/grenadier_two_stage.toml`) and
 `grenadier_stage_square`, the stage netlist hardened a second time in a near-square outline
 (`signoff/grenadier_stage_square.toml`). Release 1.0's scripts build both, with the settings in
-`flow/stage_square/` and `flow/two_stage/`. Where it stands:
+`flow/stage_square/` and `flow/two_stage/`; [doc/plan.rst](doc/plan.rst) describes its arrangement, clock trunk,
+grid and latency.
 
-| Item | Result | Source |
-|---|---|---|
-| Bench with two stages, expected vectors from the model (`tests/cases/two_stage`) | 19 of 19 runs pass; 256 cycles per block, latency 1,180 cycles against 1,300 | `signoff run signoff/grenadier_two_stage.toml --only lock,design,bench`, commit 778ce23 |
-| `grenadier_stage_square`, 108.81 x 117.99 um, 65% placed | SIGNOFF PASS, 28 checks passed (setup +14.2 ps at SS, hold +0.7 ps at FF, drop 0.33%, 61.6 mW on the workload, an estimate at the register files) | `signoff run signoff/grenadier_stage_square.toml`, commit 3798038 |
-| `grenadier_two_stage`, 271.62 x 136.89 um (aspect 1.98), 16 scan chains of 1,036 to 1,037 flops | routed, 0 router violations; sign-off passes 26 checks and fails slack (setup -389 ps in func at SS), clocks (port skew) and record, listed in `signoff/pending`; drop 1.10%, 142.4 mW. The clock-tree trial (r20) misses insertion (392 ps against 350 ps) and skew | `make two-stage-cts`, `build/grenadier_two_stage/reports/cts_clock.txt` |
-| Release 1.0 from the same checkout | both levels SIGNOFF PASS, every figure as in r18 | run r19, commit 778ce23 |
+**Status:** `grenadier_stage_square` is SIGNOFF PASS. `grenadier_two_stage` is routed and its sign-off passes 27
+checks but is not signed off: the clock-port checks fail (`clocks`), hold misses by 4.1 ps on four scan links at
+FF (`slack`), and the top's core insertion and skew targets are missed. Every open item is a row of
+`signoff/pending`. Release 1.1 has not been run.
 
-Open for the derivative: the clock insertion and skew at the top (review finding D1), its routing and sign-off, its
-figures and hand-off, coverage and mutants at its levels, and release 1.1, which is one clean `make signoff` and
-`signoff run --release` at all four levels. Moving the front root gate over the west strip made the trial worse
-(front branch mean 429 ps, stage pins 217 ps), so that change was not kept.
+### Targets and results of the derivative
+
+Figures of the top come from run r24 ([runs/r24_two_stage_signoff.rst](runs/r24_two_stage_signoff.rst)) on the flow
+of the commit that records it, those of the square stage from the same session's sign-off of that level (its flow
+has not changed since 3798038).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput / latency | 256 cycles per block / 1,300 cycles | 256 / 1,180 | bench `workload` with `tests/cases/two_stage`, top sign-off |
+| Coverage, lines / branches | 90% / 90% | top 100% / 100%, square stage 100% / 100% | sign-off of each level |
+| Mutants caught, all / control | 85% / 70% | top 100% / 95% (one control survivor), square stage 96.7% / 100% (one survivor); listed in `tb/README.rst` | sign-off of each level |
+| D3: one more channel flop on one path into stage 2 | caught | caught by the bench (`tests/faults/channel_flop_one_path.patch`) | sign-off's `faults` at the top |
+| Square stage: setup / hold / drop | 0 ps / 0 ps / 0.5% | +14.2 ps (SS) / +0.7 ps (FF) / 0.33%; 61.6 mW on the workload (estimate at the register files) | square stage sign-off: SIGNOFF PASS, 28 checks |
+| Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels | top sign-off, `size` and `goals` |
+| Top: setup, func and shift, SS TT FF | 0 ps | met; +10.0 ps at SS in func | top sign-off |
+| Top: hold, func and shift | 0 ps | **-4.1 ps at FF** on four scan links of the output unit; met at SS and TT | top sign-off, open |
+| Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | **core 62.2 ps, strobes 225 to 231 ps** | top sign-off, open |
+| Top: static drop per rail | 1.5% | 0.96% | top sign-off |
+| Top: power on the workload, both blocks | | 142.8 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
+| Router violations, DRC, LVS | clean | 0, clean (79 of 392 windows), clean (traced to cell pins) | top sign-off |
+| Core skew over all levels | 80 ps | **208.7 ps (SS)**, 165.0 ps (FF) | `scripts/clock_skew`, open |
+| Core insertion | 350 ps | **415.0 ps at SS** | `scripts/clock_skew`, open |
+| Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.7 ps / 3.4 to 4.1 ps at SS | `scripts/strobe_spread` |
+| SLVT share of cells | 25% | 0.28% (328 of 116,886) | `scripts/slvt_share` |
+| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, **56.1%** after routing | `scripts/utilization`, open |
+| Idle standard-cell power | 15% | 1.45% (1.043 mW parked after traffic over 71.8 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
+| Flat timing over the top and both stage copies | 0 ps | **setup -23.3 ps in func at SS (8 endpoints), hold -30.4 ps in func at FF (11 endpoints)**; shift met | `scripts/flat_timing`, open |
+| Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, 1,036 to 1,037 flops at the top, 431 in the stage | `make two-stage-scan-shift` |
+| Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `make two-stage-xcheck` |
+
+The top's clock is where the derivative stands. The front branch's registers in the west strip are reached across
+the first block and arrive up to 415 ps at SS on routed wires, while the blocks' registers arrive at 294 to 344 ps;
+regional taps with repeater chains (run r22) came out later still. Meeting the core tree's lateness in shift mode is
+what sets the lane write sides late, and that in turn breaks the strobes' port-register skew. Release 1.1, one
+clean `make signoff` with `signoff run --release` at all four levels, waits for these.
+
+Release 1.0 still builds and signs off from the same checkout: run r23 rebuilt it from a clean clone of a44ca69
+with every figure as in r18.
 
 ## Layout of the repository
 
@@ -143,6 +180,8 @@ what a package manager can bring.
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make stage-signoff`, `make top-signoff TOP_STAGE_LEF=... TOP_STAGE_LIB=...` | one level to GDS and its sign-off run; the top's back end reads the stage's routed views from `build/grenadier_stage/views/`, as `make signoff` passes them |
+| `make square-views`, `make two-stage-cts`, `make two-stage-final`, `make two-stage-signoff`, `make two-stage-figures`, `make two-stage-scan-shift`, `make two-stage-xcheck`, `make handoff-two-stage` | the two-stage derivative's steps: the square stage to its views, the top's clock-tree trial (`CTS_TRIAL=1` on the tree step stops after `reports/cts_clock.txt`), the top to GDS, its sign-off, figures, scan and reset checks and hand-off views |
+| `scripts/drc_windows --die W H FOLDER...` | lists the windows that sign-off's DRC drew in each run folder and their union |
 | `make figures` | the project's own figures (`scripts/`): SLVT share, utilization, clock skew and insertion, strobe spread, idle ratio and flat timing |
 | `make layout-pictures` | the routed pictures in `runs/figures/` |
 | `python3 model/make_vectors.py` | writes the bench vectors |
