@@ -104,6 +104,8 @@ a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `si
 `flow/stage_square/` and `flow/two_stage/`; [doc/plan.rst](doc/plan.rst) describes its arrangement, clock trunk,
 grid and latency.
 
+![Routed two-stage top, run r24: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
+
 **Status:** `grenadier_stage_square` is SIGNOFF PASS. `grenadier_two_stage` is routed and its sign-off passes 27
 checks but is not signed off: the clock-port checks fail (`clocks`), hold misses by 4.1 ps on four scan links at
 FF (`slack`), and the top's core insertion and skew targets are missed. Every open item is a row of
