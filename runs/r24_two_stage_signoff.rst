@@ -63,6 +63,10 @@ Scan shift through all 16 chains of both final netlists passed (longest 1,037 at
 four-state reset check passed (15 control outputs known within 615 core cycles), and ``make handoff-two-stage``
 wrote the views and passed ``scripts/liberty_check`` (worst difference +1.01 ps on an arc of 478.4 ps).
 
+A last trial raised the func ECO's hold margin from 5 to 12 ps on variant c's routed database. Its sign-off
+(SIGNOFF OPEN, 28 checks passed, the stale pending row gone) left the same four scan links at -3.9 ps at FF and
+every clock item as before, so the change was not kept: the ECO's two-corner session reads those links as met.
+
 What stays open, and why:
 
 - The strobe port-register skew is the price of the lagged write sides. Sign-off holds the registers on port paths

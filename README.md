@@ -114,8 +114,9 @@ FF (`slack`), and the top's core insertion and skew targets are missed. Every op
 ### Targets and results of the derivative
 
 Figures of the top come from run r24 ([runs/r24_two_stage_signoff.rst](runs/r24_two_stage_signoff.rst)) on the flow
-of the commit that records it, those of the square stage from the same session's sign-off of that level (its flow
-has not changed since 3798038).
+of commit f97870e, those of the square stage from the same session's sign-off of that level (its flow has not
+changed since 3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on
+sign-off's netlists and parasitics of both levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
