@@ -37,6 +37,9 @@ FIGURES_COMMAND.strobe_spread = scripts/strobe_spread $(FIGURES_TOP_LEVEL) $(FIG
 FIGURES_COMMAND.idle_ratio = scripts/idle_ratio $(FIGURES_LEVELS) $(FIGURES_WORK) $(FIGURES_POWER_LEVELS)
 FIGURES_COMMAND.flat_timing = scripts/flat_timing $(FIGURES_LEVELS) $(FIGURES_CLOCKS) $(FIGURES_WORK)
 FIGURES := slvt_share utilization clock_skew strobe_spread idle_ratio flat_timing
+# The derivative's SDC holds its scan inputs in func (SCAN_IN_IDLE, constraints/grenadier.sdc), as its flow and
+# sign-off do
+FIGURES_ENV = $(if $(filter grenadier_two_stage,$(LEVEL)),SCAN_IN_IDLE=1)
 
 FIGURES_READY = test -n "$(FIGURES_STAGE)" || { echo "LEVEL $(LEVEL) is neither grenadier nor grenadier_two_stage"; exit 2; }; \
   test -n "$(FIGURES_TOP_DB)" -a -n "$(FIGURES_STAGE_DB)" || \
@@ -49,7 +52,7 @@ $(addprefix figure-,$(FIGURES)): figure-%:
 	@$(FIGURES_READY)
 	@mkdir -p $(FIGURES_DIR)
 	@echo "$(FIGURES_COMMAND.$*)"
-	@set -o pipefail; $(FIGURES_COMMAND.$*) 2>&1 | tee $(FIGURES_DIR)/$*.txt
+	@set -o pipefail; $(FIGURES_ENV) $(FIGURES_COMMAND.$*) 2>&1 | tee $(FIGURES_DIR)/$*.txt
 
 # All six, each run whatever the others gave; rows for signoff/pending are collected in FIGURES_DIR/pending.txt
 figures:
@@ -57,7 +60,7 @@ figures:
 	@mkdir -p $(FIGURES_DIR)
 	@status=0; \
 	$(foreach name,$(FIGURES),echo "$(FIGURES_COMMAND.$(name))"; \
-	  $(FIGURES_COMMAND.$(name)) > $(FIGURES_DIR)/$(name).txt 2>&1; result=$$?; \
+	  $(FIGURES_ENV) $(FIGURES_COMMAND.$(name)) > $(FIGURES_DIR)/$(name).txt 2>&1; result=$$?; \
 	  grep -v '^FIGURE ' $(FIGURES_DIR)/$(name).txt; echo "$(name) exit $$result"; \
 	  [ $$result -gt $$status ] && status=$$result;) \
 	grep -h '^PENDING ' $(addprefix $(FIGURES_DIR)/,$(addsuffix .txt,$(FIGURES))) | sed 's/^PENDING //' \
@@ -71,7 +74,7 @@ two-stage-figures:
 FIGURES_TWO_DIR := $(BUILD)/grenadier_two_stage
 FIGURES_SQUARE_DIR := $(BUILD)/grenadier_stage_square
 
-.PHONY: two-stage-scan-shift two-stage-xcheck
+.PHONY: two-stage-scan-shift two-stage-xcheck two-stage-scan-in-cone
 
 two-stage-scan-shift: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/final/final.odb
 	SCAN_WORK=$(BUILD)/scan/final/grenadier_stage_square tests/scan/run.sh grenadier_stage_square \
@@ -83,3 +86,7 @@ two-stage-scan-shift: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/f
 two-stage-xcheck: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/final/final.odb
 	XCHECK_WORK=$(BUILD)/scan/xcheck_two_stage tests/xcheck/run.sh $(FIGURES_TWO_DIR)/final/final.v \
 	  $(FIGURES_SQUARE_DIR)/final/final.v
+
+# The derivative's scan inputs reach SI inputs alone, on which its SDC's case analysis in func rests
+two-stage-scan-in-cone: $(FIGURES_TWO_DIR)/final/final.odb
+	scripts/scan_in_cone $(FIGURES_TWO_DIR)/final/final.v

@@ -5,7 +5,7 @@
 ROUTED_STAGE = TOP_STAGE_LEF=$(STAGE_VIEWS)/grenadier_stage.lef TOP_STAGE_LIB=$(STAGE_VIEWS)/grenadier_stage_ss.lib
 SIGNOFF_STEPS := stage-signoff stage-views top-signoff scan-shift xcheck figures handoff
 TWO_STAGE_SIGNOFF_STEPS := square-signoff square-views two-stage-signoff two-stage-scan-shift two-stage-xcheck \
-  two-stage-figures handoff-two-stage
+  two-stage-scan-in-cone two-stage-figures handoff-two-stage
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-one-stage signoff-two-stage scan-shift xcheck

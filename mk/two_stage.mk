@@ -27,7 +27,8 @@ TWO_STAGE_LIB ?= $(SQUARE_VIEWS)/grenadier_stage_ss.lib
 TWO_STAGE_VIEWS = $(if $(filter $(SQUARE_VIEWS)/%,$(TWO_STAGE_LEF)),\
   $(foreach corner,ss tt ff,$(SQUARE_VIEWS)/grenadier_stage_$(corner).lib))
 TWO_LEFS = $(KIT_LEFS) $(TWO_STAGE_LEF)
-TWO_ENV = $(COMMON_ENV) DESIGN=grenadier LEVEL_DIR=$(TWO_DIR) \
+# SCAN_IN_IDLE=1 holds the scan inputs at 0 in func (constraints/grenadier.sdc).
+TWO_ENV = $(COMMON_ENV) DESIGN=grenadier LEVEL_DIR=$(TWO_DIR) SCAN_IN_IDLE=1 \
   SETTINGS=$(CURDIR)/$(TWO_SETTINGS) SDC_FILE=$(TOP_SDC) \
   NETLIST=$(TWO_DIR)/synth/1_2_yosys.v \
   EXTRA_LEF=$(TWO_STAGE_LEF) EXTRA_LIBERTY=$(TWO_STAGE_LIB) \

@@ -11,9 +11,11 @@ gds = "build/grenadier_two_stage/final/final.gds"
 
 # Modes
 
+# The derivative holds its scan inputs at 0 in func (constraints/grenadier.sdc, SCAN_IN_IDLE).
 [[mode]]
 name = "func"
 sdc = ["constraints/grenadier.sdc"]
+vars = { SCAN_IN_IDLE = "1" }
 
 [[mode]]
 name = "shift"
@@ -38,6 +40,15 @@ name = "grenadier_stage"
 lef = "build/grenadier_stage_square/views/grenadier_stage.lef"
 gds = "build/grenadier_stage_square/final/final.gds"
 lib = { slow = "build/grenadier_stage_square/views/grenadier_stage_ss.lib", typical = "build/grenadier_stage_square/views/grenadier_stage_tt.lib", fast = "build/grenadier_stage_square/views/grenadier_stage_ff.lib" }
+
+# Lane capture flops
+# Each lane's ten capture flops take the strobe from its pin through one buffer, and their data inputs are timed
+# against the pin (the lane ports' entry); the strobe insertion and spread figures measure them. The lane write
+# sides behind them are padded towards the core tree for shift-mode hold, so the capture flops stand about 230 ps
+# ahead of their strobe's mean arrival by design.
+[[timing.offset]]
+name = ["u_front_end.u_lane*.rise_sample*", "u_front_end.u_lane*.fall_sample*"]
+reason = "source-synchronous capture flops clocked at the strobe pin, ahead of the padded lane write sides, for pin timing of the lane inputs"
 
 # Scan
 
@@ -124,3 +135,12 @@ reason = "no writable register has bits above 15, so the upper half-word and its
 patch = "tests/faults/channel_flop_one_path.patch"
 fails = "bench"
 says = "BENCH FAIL block"
+
+# The case analysis on the scan inputs in func rests on scripts/scan_in_cone (make two-stage-scan-in-cone): a flop's
+# D input moved onto a scan input fails it.
+[[fault]]
+name = "scan_in_to_data"
+build = "tests/faults/scan_in_to_data.sh"
+command = "scripts/scan_in_cone build/grenadier_two_stage/final/final.v"
+says = "SCAN IN CONE FAILED"
+needs = ["build/grenadier_two_stage/final/final.v"]

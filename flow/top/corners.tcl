@@ -77,6 +77,32 @@ proc clock_arrivals {pins} {
   return $found
 }
 
+# Arrival of the rising clock edge at pins midway between the earliest and
+# the latest, by scene: the measure of sign-off's port register window, and
+# of the mean that the port budgets count from (mean_clock_arrival)
+proc clock_mid_arrivals {pins} {
+  capture_report {report_worst_slack -max}
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene]} {
+          dict lappend times $scene [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    dict for {scene values} $times {
+      dict lappend found $scene [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    }
+  }
+  return $found
+}
+
 proc mean_arrival {pins scene} {
   set values [dict get [clock_arrivals $pins] $scene]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]

@@ -133,12 +133,59 @@ if {$mode eq "func"} {
   read_constraints
   set_propagated_clock [all_clocks]
 
+  # Clock slew on routed wires
+  # Where the settings give eco_clock_slew_ps, the driver of every clock net
+  # with a load over that slew at SS takes the next drive strength. Sign-off
+  # holds clock pins to 60 ps at TT, about 78 ps at SS, and the tree step's
+  # 72 ps on placement estimates left four pins at 61.8 ps at TT once routed
+  # (run r24).
+  if {[info exists eco_clock_slew_ps]} {
+    set slew_lines ""
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $eco_clock_slew_ps} {
+        continue
+      }
+      set bigger [next_size $driver]
+      if {$bigger eq ""} {
+        append slew_lines [format "%-40s %6.1f ps, no larger size of %s\n" [$net getName] $worst [[$driver getMaster] getName]]
+        continue
+      }
+      append slew_lines [format "%-40s %6.1f ps, %s from %s to %s\n" [$net getName] $worst [$driver getName] \
+        [[$driver getMaster] getName] [$bigger getName]]
+      $driver swapMaster $bigger
+    }
+    append report "clock nets over $eco_clock_slew_ps ps of slew at SS, drivers resized\n$slew_lines"
+    puts $slew_lines
+  }
+
   # Port registers at the mean
   # Where the settings set eco_port_balance, every core register on a path
-  # from or to a data or scan port (sign-off counts the scan ports' paths in
-  # func too) is brought within 25 ps of the mean core arrival
-  # that the port budgets count from, at SS and FF: sign-off allows 44 ps at
-  # each corner. The early leaves' pads are LVT and the trees SLVT, so a
+  # from or to a data port (and a scan input, unless SCAN_IN_IDLE holds them
+  # in func) is brought within 20 ps of the mean core arrival that the port
+  # budgets count from, at SS and FF: sign-off allows 44 ps at each corner.
+  # Both sides measure a register midway between its early and late
+  # arrival, as sign-off does; run r24 took the late arrival alone, about
+  # 17 ps later at SS, and left the output unit's read pointer 62 ps early.
+  # This comes after the clock drivers' resizing, which moves the arrivals
+  # it measures. The early leaves' pads are LVT and the trees SLVT, so a
   # padded leaf can be early at SS and late at FF. An early register gets
   # pads on its own clock pin, a late one loses one pad of its leaf. Moving a
   # late register up its branch and padding it there was tried (run r24)
@@ -154,11 +201,17 @@ if {$mode eq "func"} {
       set master [$inst getMaster]
       return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
     }
+    # Where SCAN_IN_IDLE holds the scan inputs in func (constraints/grenadier.sdc), the chains' first flops are on
+    # no port path.
+    set scan_in_idle [expr {[info exists ::env(SCAN_IN_IDLE)] && $::env(SCAN_IN_IDLE) eq "1"}]
     set port_registers [dict create]
     foreach port [[block] getBTerms] {
       set name [$port getName]
       set net [$port getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {_clk$|_strobe$|^lane|_rst_n$|^scan_en$} $name]} {
+        continue
+      }
+      if {$scan_in_idle && [string match scan_in* $name]} {
         continue
       }
       set forward [expr {[$port getIoType] eq "INPUT"}]
@@ -191,13 +244,13 @@ if {$mode eq "func"} {
       }
     }
     set balance_lines ""
-    set window 25.0
+    set window 20.0
     set padded_ports 0
     foreach scene {slow fast} {
       set mean_$scene [mean_clock_arrival core_clk $scene]
     }
     dict for {name pin} $port_registers {
-      set arrivals [clock_arrivals [list $pin]]
+      set arrivals [clock_mid_arrivals [list $pin]]
       set slow_offset [expr {[lindex [dict get $arrivals slow] 0] - $mean_slow}]
       set fast_offset [expr {[lindex [dict get $arrivals fast] 0] - $mean_fast}]
       set action ""
@@ -241,7 +294,7 @@ if {$mode eq "func"} {
             -buffer_name clkpad_port_$padded_ports -net_name clknet_pad_port_$padded_ports
           incr padded_ports
           incr added
-          set arrivals [clock_arrivals [list $pin]]
+          set arrivals [clock_mid_arrivals [list $pin]]
           set slow_offset [expr {[lindex [dict get $arrivals slow] 0] - $mean_slow}]
           set fast_offset [expr {[lindex [dict get $arrivals fast] 0] - $mean_fast}]
         }
@@ -253,49 +306,6 @@ if {$mode eq "func"} {
       $mean_slow $mean_fast]
     append report $balance_lines
     puts $balance_lines
-  }
-
-  # Clock slew on routed wires
-  # Where the settings give eco_clock_slew_ps, the driver of every clock net
-  # with a load over that slew at SS takes the next drive strength. Sign-off
-  # holds clock pins to 60 ps at TT, about 78 ps at SS, and the tree step's
-  # 72 ps on placement estimates left four pins at 61.8 ps at TT once routed
-  # (run r24).
-  if {[info exists eco_clock_slew_ps]} {
-    set slew_lines ""
-    foreach net [[block] getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
-        continue
-      }
-      set worst 0.0
-      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-        if {[get_property $pin direction] eq "input"} {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-      }
-      if {$worst <= $eco_clock_slew_ps} {
-        continue
-      }
-      set bigger [next_size $driver]
-      if {$bigger eq ""} {
-        append slew_lines [format "%-40s %6.1f ps, no larger size of %s\n" [$net getName] $worst [[$driver getMaster] getName]]
-        continue
-      }
-      append slew_lines [format "%-40s %6.1f ps, %s from %s to %s\n" [$net getName] $worst [$driver getName] \
-        [[$driver getMaster] getName] [$bigger getName]]
-      $driver swapMaster $bigger
-    }
-    append report "clock nets over $eco_clock_slew_ps ps of slew at SS, drivers resized\n$slew_lines"
-    puts $slew_lines
   }
 
   # Setup from the data inputs
@@ -356,6 +366,36 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0 -verbose
+
+  # Setup into the stage blocks
+  # The blocks' timing views take a data input's load as a pin capacitance,
+  # so a weak top driver's slow edge into a block's long input wire is not
+  # seen: flat timing over both levels read the configuration inputs of
+  # stage 1 23 ps short of setup at SS where the views read them met
+  # (run r24). Where the settings give eco_block_setup_margin_ps, the
+  # blocks' clock pins take that much more setup uncertainty for one more
+  # round of repair.
+  if {[info exists eco_block_setup_margin_ps]} {
+    set block_clock_pins [get_pins -quiet {u_stage1/core_clk g_stage2.u_stage2/core_clk}]
+    if {[llength $block_clock_pins] == 0} {
+      error "no stage block clock pin"
+    }
+    set block_inputs [get_pins -quiet {u_stage1/* g_stage2.u_stage2/*} -filter "direction == input"]
+    set before [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+      -group_path_count 1] 0] slack]
+    set_clock_uncertainty -setup [expr {30.0 + $eco_block_setup_margin_ps}] $block_clock_pins
+    set margined [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+      -group_path_count 1] 0] slack]
+    repair_timing -setup -setup_margin 0 -verbose
+    set repaired [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+      -group_path_count 1] 0] slack]
+    unset_clock_uncertainty -setup $block_clock_pins
+    set_clock_uncertainty -setup 30 [all_clocks]
+    set after [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+      -group_path_count 1] 0] slack]
+    append report [format "setup into the stage blocks at SS: %.1f ps, %.1f ps with %.1f ps of margin, %.1f ps after repair, %.1f ps without the margin\n" \
+      $before $margined $eco_block_setup_margin_ps $repaired $after]
+  }
 
   # Slew on routed wires
   # A scan link that routes around the stage block can pass the 320 ps limit
@@ -492,6 +532,25 @@ if {$mode eq "func"} {
   lassign [pad_lane_hold $scan_endpoints 20.0 $scan_cells eco_scan_hold {}] scan_added scan_lines
   append report "first scan inputs of the top chains, shift mode, hold slack before and after (ps)\n$scan_lines"
   append report "scan inputs [llength $scan_endpoints], delay cells $scan_added\n"
+
+  # Scan links
+  # Sign-off read four links between the output unit's FIFO words 4 ps short
+  # of hold at FF in both modes (run r24), where this session, with both
+  # corners loaded, had read them at least 3.6 ps long. Where the settings
+  # give eco_scan_link_margin_ps, every SI input under that hold slack takes
+  # delay cells at the pin. SI inputs are read in shift alone, and a link's
+  # setup has the whole scan period.
+  if {[info exists eco_scan_link_margin_ps]} {
+    set links {}
+    foreach pin [get_pins */SI] {
+      if {[hold_slack $pin] < $eco_scan_link_margin_ps} {
+        lappend links [get_full_name $pin]
+      }
+    }
+    lassign [pad_lane_hold $links $eco_scan_link_margin_ps 3 eco_link_hold {}] link_added link_lines
+    append report "scan links under $eco_scan_link_margin_ps ps of hold, shift mode, hold slack before and after (ps)\n$link_lines"
+    append report "scan links [llength $links], delay cells $link_added\n"
+  }
 
   # The shift paths from the scan ports and along the chains, which count
   # from other clock arrivals in shift than in func

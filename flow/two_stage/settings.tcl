@@ -35,9 +35,14 @@ set pad_early_leaves 1
 # registers (flow/top/cts.tcl).
 set strobe_lag 30.0
 
-# Routed ECO (flow/top/eco.tcl): port registers within 25 ps of the mean
-# core arrival at SS and FF, clock drivers resized above 66 ps of slew at SS,
-# and up to 8 delay cells on each top chain's first scan input in shift.
+# Routed ECO (flow/top/eco.tcl): clock drivers resized above 66 ps of slew
+# at SS, port registers within 20 ps of the mean core arrival at SS and FF
+# (midway between early and late arrival, as sign-off measures), up to 8
+# delay cells on each top chain's first scan input in shift, 40 ps of extra
+# setup margin into the stage blocks for one round of repair, and delay
+# cells on every scan link under 12 ps of hold.
 set eco_port_balance 1
 set eco_clock_slew_ps 66.0
 set scan_hold_cells 8
+set eco_block_setup_margin_ps 40.0
+set eco_scan_link_margin_ps 12.0
