@@ -89,11 +89,12 @@ if {$mode eq "func"} {
     set_output_delay {*}$ctrl_outside -min 0 $control_outputs
 
     # Scan ports
-    # Where SCAN_IN_IDLE is 1 (the two-stage derivative: its signoff configuration and its flow set it), the scan
+    # Where SCAN_IN_IDLE is 1 (the two-stage derivative's sign-off configuration and figure scripts set it), the scan
     # inputs are held at 0 in func. They carry no data there: each reaches only the SI input of its chain's first flop
     # (scripts/scan_in_cone checks the final netlist), which scan_en, held at 0 above, deselects. The derivative's
     # chain heads lie in the west strip, up to 56 ps after the mean core arrival, so timed from the ports they would
-    # be held to the port registers' window for paths that do not exist in func. Release 1.0 keeps them timed.
+    # be held to the port registers' window for paths that do not exist in func. Release 1.0 keeps them timed, and
+    # so does the derivative's flow, whose func repair with scan_en free gives the heads their shift-mode hold.
     if {([info exists ::SCAN_IN_IDLE] && $::SCAN_IN_IDLE eq "1") ||
         ([info exists ::env(SCAN_IN_IDLE)] && $::env(SCAN_IN_IDLE) eq "1")} {
         # The scan inputs reach only SI inputs, which scan_en deselects in func.

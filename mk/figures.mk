@@ -37,8 +37,8 @@ FIGURES_COMMAND.strobe_spread = scripts/strobe_spread $(FIGURES_TOP_LEVEL) $(FIG
 FIGURES_COMMAND.idle_ratio = scripts/idle_ratio $(FIGURES_LEVELS) $(FIGURES_WORK) $(FIGURES_POWER_LEVELS)
 FIGURES_COMMAND.flat_timing = scripts/flat_timing $(FIGURES_LEVELS) $(FIGURES_CLOCKS) $(FIGURES_WORK)
 FIGURES := slvt_share utilization clock_skew strobe_spread idle_ratio flat_timing
-# The derivative's SDC holds its scan inputs in func (SCAN_IN_IDLE, constraints/grenadier.sdc), as its flow and
-# sign-off do
+# The derivative's sign-off holds its scan inputs in func (SCAN_IN_IDLE, constraints/grenadier.sdc), and so do
+# its figure scripts
 FIGURES_ENV = $(if $(filter grenadier_two_stage,$(LEVEL)),SCAN_IN_IDLE=1)
 
 FIGURES_READY = test -n "$(FIGURES_STAGE)" || { echo "LEVEL $(LEVEL) is neither grenadier nor grenadier_two_stage"; exit 2; }; \

@@ -27,8 +27,10 @@ TWO_STAGE_LIB ?= $(SQUARE_VIEWS)/grenadier_stage_ss.lib
 TWO_STAGE_VIEWS = $(if $(filter $(SQUARE_VIEWS)/%,$(TWO_STAGE_LEF)),\
   $(foreach corner,ss tt ff,$(SQUARE_VIEWS)/grenadier_stage_$(corner).lib))
 TWO_LEFS = $(KIT_LEFS) $(TWO_STAGE_LEF)
-# SCAN_IN_IDLE=1 holds the scan inputs at 0 in func (constraints/grenadier.sdc).
-TWO_ENV = $(COMMON_ENV) DESIGN=grenadier LEVEL_DIR=$(TWO_DIR) SCAN_IN_IDLE=1 \
+# The flow leaves SCAN_IN_IDLE unset, which sign-off and the figure scripts set (constraints/grenadier.sdc): its
+# func repair with scan_en free then times the scan inputs into the chains' first flops, and so gives them their
+# shift-mode hold, which the flow's own shift sessions cannot see behind the root gates.
+TWO_ENV = $(COMMON_ENV) DESIGN=grenadier LEVEL_DIR=$(TWO_DIR) \
   SETTINGS=$(CURDIR)/$(TWO_SETTINGS) SDC_FILE=$(TOP_SDC) \
   NETLIST=$(TWO_DIR)/synth/1_2_yosys.v \
   EXTRA_LEF=$(TWO_STAGE_LEF) EXTRA_LIBERTY=$(TWO_STAGE_LIB) \
@@ -120,7 +122,10 @@ $(eval $(call step,TWO,eco,route,flow/top/eco.tcl,$(TOP_CORNERS) $(TOP_SDC) flow
 $(TWO_DIR)/eco/eco.odb: private TWO_ENV += ECO_MODE=func
 $(eval $(call step,TWO,eco_shift,eco,flow/top/eco.tcl,$(TOP_CORNERS) $(TOP_SDC) flow/top/lane_hold.tcl flow/top/extract.tcl))
 $(TWO_DIR)/eco_shift/eco_shift.odb: private TWO_ENV += ECO_MODE=shift SDC_MODE=shift
-$(eval $(call step,TWO,final,eco_shift,flow/final.tcl))
+# A last round of hold delay cells on the wires that the two ECO rounds left
+$(eval $(call step,TWO,eco_hold,eco_shift,flow/top/eco.tcl,$(TOP_CORNERS) $(TOP_SDC) flow/top/lane_hold.tcl flow/top/extract.tcl))
+$(TWO_DIR)/eco_hold/eco_hold.odb: private TWO_ENV += ECO_MODE=hold
+$(eval $(call step,TWO,final,eco_hold,flow/final.tcl))
 
 $(TWO_DIR)/final/final.gds: $(TWO_DIR)/final/final.odb
 

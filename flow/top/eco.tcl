@@ -1,10 +1,11 @@
-# ECO of the routed top on its extracted wires: clock balance and hold in func (ECO_MODE=func), or the lane
-# synchronizers' hold in shift (ECO_MODE=shift, with SDC_MODE=shift)
+# ECO of the routed top on its extracted wires: clock balance and hold in func (ECO_MODE=func), the lane
+# synchronizers' hold in shift (ECO_MODE=shift, with SDC_MODE=shift), or a last round of hold on the wires that
+# the two before left (ECO_MODE=hold, the two-stage derivative's last ECO step)
 
 source $::env(FLOW_DIR)/top/corners.tcl
 
 set mode $::env(ECO_MODE)
-if {$mode ni {func shift}} {
+if {$mode ni {func shift hold}} {
   error "unknown ECO_MODE $mode"
 }
 if {($mode eq "shift") != ([info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "shift")} {
@@ -178,8 +179,8 @@ if {$mode eq "func"} {
 
   # Port registers at the mean
   # Where the settings set eco_port_balance, every core register on a path
-  # from or to a data port (and a scan input, unless SCAN_IN_IDLE holds them
-  # in func) is brought within 20 ps of the mean core arrival that the port
+  # from or to a data port (and a scan input, unless sign-off holds them in
+  # func) is brought within 20 ps of the mean core arrival that the port
   # budgets count from, at SS and FF: sign-off allows 44 ps at each corner.
   # Both sides measure a register midway between its early and late
   # arrival, as sign-off does; run r24 took the late arrival alone, about
@@ -201,9 +202,9 @@ if {$mode eq "func"} {
       set master [$inst getMaster]
       return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
     }
-    # Where SCAN_IN_IDLE holds the scan inputs in func (constraints/grenadier.sdc), the chains' first flops are on
-    # no port path.
-    set scan_in_idle [expr {[info exists ::env(SCAN_IN_IDLE)] && $::env(SCAN_IN_IDLE) eq "1"}]
+    # Where sign-off holds the scan inputs in func (SCAN_IN_IDLE in constraints/grenadier.sdc, which the settings
+    # name as scan_in_idle_at_signoff), the chains' first flops are on no port path there.
+    set scan_in_idle [expr {[info exists scan_in_idle_at_signoff] && $scan_in_idle_at_signoff}]
     set port_registers [dict create]
     foreach port [[block] getBTerms] {
       set name [$port getName]
@@ -381,20 +382,20 @@ if {$mode eq "func"} {
       error "no stage block clock pin"
     }
     set block_inputs [get_pins -quiet {u_stage1/* g_stage2.u_stage2/*} -filter "direction == input"]
-    set before [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+    set block_before [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
       -group_path_count 1] 0] slack]
     set_clock_uncertainty -setup [expr {30.0 + $eco_block_setup_margin_ps}] $block_clock_pins
-    set margined [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+    set block_margined [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
       -group_path_count 1] 0] slack]
     repair_timing -setup -setup_margin 0 -verbose
-    set repaired [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+    set block_repaired [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
       -group_path_count 1] 0] slack]
     unset_clock_uncertainty -setup $block_clock_pins
     set_clock_uncertainty -setup 30 [all_clocks]
-    set after [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
+    set block_after [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max -scenes slow \
       -group_path_count 1] 0] slack]
     append report [format "setup into the stage blocks at SS: %.1f ps, %.1f ps with %.1f ps of margin, %.1f ps after repair, %.1f ps without the margin\n" \
-      $before $margined $eco_block_setup_margin_ps $repaired $after]
+      $block_before $block_margined $eco_block_setup_margin_ps $block_repaired $block_after]
   }
 
   # Slew on routed wires
@@ -464,7 +465,7 @@ if {$mode eq "func"} {
     append moved_lines [format "%-20s %-32s %6.1f um\n" [$port getName] [$inst getName] $distance]
   }
   append report "output buffers moved to their pins\n$moved_lines"
-} else {
+} elseif {$mode eq "shift"} {
   # The lane synchronizers' D inputs in shift, as after the clock tree
   set delay_master HB4xp67_ASAP7_75t_R
   source $::env(FLOW_DIR)/top/lane_hold.tcl
@@ -533,28 +534,49 @@ if {$mode eq "func"} {
   append report "first scan inputs of the top chains, shift mode, hold slack before and after (ps)\n$scan_lines"
   append report "scan inputs [llength $scan_endpoints], delay cells $scan_added\n"
 
-  # Scan links
-  # Sign-off read four links between the output unit's FIFO words 4 ps short
-  # of hold at FF in both modes (run r24), where this session, with both
-  # corners loaded, had read them at least 3.6 ps long. Where the settings
-  # give eco_scan_link_margin_ps, every SI input under that hold slack takes
-  # delay cells at the pin. SI inputs are read in shift alone, and a link's
-  # setup has the whole scan period.
-  if {[info exists eco_scan_link_margin_ps]} {
-    set links {}
-    foreach pin [get_pins */SI] {
-      if {[hold_slack $pin] < $eco_scan_link_margin_ps} {
-        lappend links [get_full_name $pin]
-      }
-    }
-    lassign [pad_lane_hold $links $eco_scan_link_margin_ps 3 eco_link_hold {}] link_added link_lines
-    append report "scan links under $eco_scan_link_margin_ps ps of hold, shift mode, hold slack before and after (ps)\n$link_lines"
-    append report "scan links [llength $links], delay cells $link_added\n"
-  }
-
   # The shift paths from the scan ports and along the chains, which count
   # from other clock arrivals in shift than in func
   repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+} else {
+  # Last hold round
+  # The func and shift rounds each route again hundreds to thousands of
+  # nets, and the router moves neighbouring wires, clock wires among them.
+  # Sign-off then read hold 4 to 7 ps short at FF on scan links and a few
+  # D inputs that those rounds had left with 5 ps or more (runs r24, r26).
+  # This round starts from the wires they left and only adds delay cells,
+  # so that it routes again few nets. scan_en is left free, so that the SI
+  # inputs are timed, and the registers behind the root gates with them:
+  # the flow's timer drops the clock through a gate whose test enable is
+  # held at 1, so shift mode here would not see them (sign-off times them).
+  # The scan inputs, timed in func in the flow, stand for their shift-mode
+  # hold, which counts from a mean arrival about 8 ps earlier (run r24).
+  set delay_master HB4xp67_ASAP7_75t_R
+  source $::env(FLOW_DIR)/top/lane_hold.tcl
+  set link_margin [expr {[info exists eco_scan_link_margin_ps] ? $eco_scan_link_margin_ps : 12.0}]
+  set input_margin [expr {$link_margin + 12.0}]
+  unset_case_analysis [get_ports scan_en]
+  set links {}
+  set heads {}
+  foreach pin [get_pins */SI] {
+    set slack [hold_slack $pin]
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set from_port [expr {[llength $paths] > 0 && [get_property [get_property [lindex $paths 0] startpoint] is_port]}]
+    if {$from_port && $slack < $input_margin} {
+      lappend heads [get_full_name $pin]
+    } elseif {!$from_port && $slack < $link_margin} {
+      lappend links [get_full_name $pin]
+    }
+  }
+  lassign [pad_lane_hold $heads $input_margin 8 eco_head_hold {}] head_added head_lines
+  append report "chain heads under $input_margin ps of hold from their scan inputs, func with scan_en free, before and after (ps)\n$head_lines"
+  append report "chain heads [llength $heads], delay cells $head_added\n"
+  lassign [pad_lane_hold $links $link_margin 3 eco_link_hold {}] link_added link_lines
+  append report "scan links under $link_margin ps of hold, func with scan_en free, before and after (ps)\n$link_lines"
+  append report "scan links [llength $links], delay cells $link_added\n"
+  # Then any D input under 8 ps, with a small budget
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  append report [timing_summary "func mode after the last hold round, before routing"]
 }
 
 # Only new, resized and moved cells move while legalizing

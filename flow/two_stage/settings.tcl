@@ -39,8 +39,12 @@ set strobe_lag 30.0
 # at SS, port registers within 20 ps of the mean core arrival at SS and FF
 # (midway between early and late arrival, as sign-off measures), up to 8
 # delay cells on each top chain's first scan input in shift, 40 ps of extra
-# setup margin into the stage blocks for one round of repair, and delay
-# cells on every scan link under 12 ps of hold.
+# setup margin into the stage blocks for one round of repair, and in the
+# last hold round (eco_hold) delay cells on every scan link under 12 ps of
+# hold and every chain head under 24 ps from its scan input. Sign-off holds
+# the scan inputs in func (SCAN_IN_IDLE in its configuration), so the port
+# balance leaves the chain heads out.
+set scan_in_idle_at_signoff 1
 set eco_port_balance 1
 set eco_clock_slew_ps 66.0
 set scan_hold_cells 8
