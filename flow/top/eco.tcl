@@ -4,12 +4,13 @@
 
 source $::env(FLOW_DIR)/top/corners.tcl
 
-set mode $::env(ECO_MODE)
-if {$mode ni {func shift hold}} {
-  error "unknown ECO_MODE $mode"
+# eco_mode, since the SDC sets a global variable named mode
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode ni {func shift hold}} {
+  error "unknown ECO_MODE $eco_mode"
 }
-if {($mode eq "shift") != ([info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "shift")} {
-  error "ECO_MODE=$mode needs SDC_MODE=$mode"
+if {($eco_mode eq "shift") != ([info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "shift")} {
+  error "ECO_MODE=$eco_mode needs SDC_MODE=$eco_mode"
 }
 open_previous_corners
 set_propagated_clock [all_clocks]
@@ -30,7 +31,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set report [timing_summary "$mode mode, routed and extracted, before the ECO"]
+set report [timing_summary "$eco_mode mode, routed and extracted, before the ECO"]
 
 # Pins and places of each net's cells, to find the nets that an edit touches
 proc net_signatures {} {
@@ -73,7 +74,7 @@ proc next_size {inst} {
   return ""
 }
 
-if {$mode eq "func"} {
+if {$eco_mode eq "func"} {
   # Clock balance on routed wires
   # The placement estimate puts every clock wire on M5. The trunk to the
   # stage block and the output unit routes higher and arrives 15 to 25 ps
@@ -465,7 +466,7 @@ if {$mode eq "func"} {
     append moved_lines [format "%-20s %-32s %6.1f um\n" [$port getName] [$inst getName] $distance]
   }
   append report "output buffers moved to their pins\n$moved_lines"
-} elseif {$mode eq "shift"} {
+} elseif {$eco_mode eq "shift"} {
   # The lane synchronizers' D inputs in shift, as after the clock tree
   set delay_master HB4xp67_ASAP7_75t_R
   source $::env(FLOW_DIR)/top/lane_hold.tcl
@@ -610,13 +611,13 @@ foreach net [[block] getNets] {
 }
 append report "nets routed again: $rerouted\n"
 global_connect
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
 
 detailed_route \
-  -output_drc $reports/eco_${mode}_drc.rpt \
+  -output_drc $reports/eco_${eco_mode}_drc.rpt \
   -droute_end_iter 40 \
   -verbose 1
 append report "router violations after the ECO [detailed_route_num_drvs]\n"
-write_report eco_$mode.txt $report
+write_report eco_$eco_mode.txt $report
 
 save_step
