@@ -594,10 +594,37 @@ whole core tree ahead. With one stage the flow gives those core inputs delay cel
 the cells needed came to about 180 ps an input and broke the same paths in func (run r21). The derivative instead
 pads the lane write sides of the strobe trees, every strobe register but the ten capture flops of each lane, to the
 core target less 30 ps. The capture flops keep their one buffer from the strobe pin, which the strobe insertion and
-spread figures measure, and the flow's hold repair delays their data into the write side. Sign-off, however, holds
-the registers on port paths within 5% of the period of their clock's mean arrival, and the capture flops then sit
-about 230 ps ahead of the strobe's mean, so this arrangement fails sign-off's clock-port check (run r24). It cannot
-be met together with the strobe insertion figure and shift hold until the core tree is shorter.
+spread figures measure, and the flow's hold repair delays their data into the write side. Sign-off holds the
+registers on port paths within 5% of the period of their clock's mean arrival, and the capture flops sit about
+230 ps ahead of the strobe's mean by this design. They are clocked apart for the lane inputs' pin timing (their data
+is timed against the strobe pin), so the derivative's sign-off configuration lists them under ``[[timing.offset]]``
+with that reason, and its clock-port check then holds the strobe domains' other port registers to the window (run
+r26; in r24, without the entry, the check failed).
+
+Port registers of the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the core registers on port paths within 44.4 ps of the mean core arrival at every corner, each
+measured midway between its early and late arrival. Two sets missed in r24. The first registers of the top's scan
+chains lie in the west strip, 30 to 56 ps after the mean; in func they are on a port path only through their SI
+inputs, which ``scan_en`` deselects. The derivative's sign-off therefore holds the scan inputs at 0 in func
+(``SCAN_IN_IDLE`` in ``constraints/grenadier.sdc``, set in its configuration and figure scripts), and
+``scripts/scan_in_cone`` checks on the final netlist that each scan input reaches SI inputs alone, with a planted
+fault that moves a D input onto a scan input. The flow itself keeps timing them in func: its repair with ``scan_en``
+free is what gives the chain heads their shift-mode hold, since the flow's timer drops the clock through a root gate
+whose test enable is held at 1, and so cannot see shift mode behind the gates. The second set is the output unit
+beside the back gate, 43 to 62 ps early at SS in r24. The routed ECO now measures each port register as sign-off
+does, midway between early and late arrival (r24's ECO took the late arrival alone, about 17 ps later), after the
+clock drivers' resizing, and pads the clock pin of each register more than 20 ps early at SS.
+
+Last hold round
+~~~~~~~~~~~~~~~
+
+Each ECO round routes again hundreds of nets, and the router moves neighbouring wires, clock wires among them; r24's
+sign-off found hold 4 ps short on scan links that its ECO had left with 5 ps or more. The derivative adds a third
+round, ``eco_hold``, on the wires that the func and shift rounds leave. It only adds delay cells: on each scan link
+under 12 ps of hold, on each chain head under 24 ps from its scan input, then ``repair_timing -hold`` at 8 ps, all
+with ``scan_en`` free so that the registers behind the root gates are timed.
 
 Grid and drop
 ~~~~~~~~~~~~~
