@@ -184,9 +184,11 @@ before it was built. Each row names what covers the case so far, and what does n
      - serious
      - The root sits in the north channel midway between the two blocks' clock pins, and each block's root gate
        stands over its pin.
-     - open. ``scripts/clock_skew`` on the routed top of run r24: both blocks' registers within 2.5 ps of each
-       other (stage 1 at a mean of 308.1 ps, stage 2 at 305.6 ps), but the west strip's registers reach 415.0 ps
-       at SS and the skew over all levels is 208.7 ps. Regional taps (run r22) came out later
+     - open. ``scripts/clock_skew`` on the signed-off top of run r26: both blocks' registers within 2.7 ps of
+       each other (stage 1 at a mean of 308.1 ps, stage 2 at 305.4 ps), but the west strip's registers reach
+       415.2 ps at SS and the skew over all levels is 209.0 ps (r24 alike). Regional taps (run r22) came out later.
+       The top's own sign-off passes (r26): its clock-port checks hold every core port register within 44.4 ps of
+       the mean at every corner
    * - D2
      - Two 161.9 x 84.5 um stage blocks need about 370 um side by side (3.7:1) or 193 um stacked, so the 2:1 die at
        54% cannot hold them.
@@ -202,7 +204,8 @@ before it was built. Each row names what covers the case so far, and what does n
      - Flops are added to both paths together, in equal numbers, and the bench compares stage 2's output bit for
        bit.
      - bench with two stages against the model's vectors (19 of 19 runs pass); the planted case
-       ``tests/faults/channel_flop_one_path.patch``, a fault of the top's sign-off, fails the bench (run r24)
+       ``tests/faults/channel_flop_one_path.patch``, a fault of the top's sign-off, fails the bench (runs r24
+       and r26)
    * - D4
      - Rotated by 90 degrees, the stage's M6 supply pins run parallel to the top's M7 straps and no via lands.
      - serious
@@ -214,4 +217,4 @@ before it was built. Each row names what covers the case so far, and what does n
      - serious
      - The M7 pitch is stretched so that each block's centre line gets a strap pair, placed by query of the
        block instances.
-     - sign-off's ``ir`` check on the routed top, which passes (0.96% in run r24)
+     - sign-off's ``ir`` check on the routed top, which passes (0.96% in runs r24 and r26)

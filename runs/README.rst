@@ -293,6 +293,27 @@ stage's placed database, so top-level figures that cross the block are estimates
      - clean
      - 
      - :doc:`r25_drc_draws`
+   * - r26
+     - two-stage top
+     - rebuilt from synthesis with the scan inputs held at sign-off in func, the lane capture flops listed as
+       clocked apart, sign-off's port-register measure in the ECO and a last hold round: SIGNOFF PASS, 30 checks
+     - +10.0
+     - 
+     - +2.6
+     - 
+     - 0, clean
+     - 2,388 (top)
+     - :doc:`r26_two_stage_signoff`
+   * - r27
+     - both, one stage
+     - release 1.0 from a clean clone of e1f14b0, to the hand-off views; reproduces r18
+     - 0
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 1,656 (top), 7,167 (stage)
+     - :doc:`r27_one_stage_rebuilt`
 
 RTL freeze
 ----------

@@ -95,28 +95,29 @@ Open at this release:
   reason for each.
 - The margins above are thin at FF hold, and the figures that rest on typical-only SRAM views are estimates.
 
-## Two-stage derivative (in progress, not signed off)
+## Two-stage derivative (signed off; figure targets open)
 
 The derivative is the same RTL built with `STAGES = 2` (`-DGRENADIER_STAGES=2`): stage 1 and stage 2 side by side in
 a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `signoff/grenadier_two_stage.toml`) and
 `grenadier_stage_square`, the stage netlist hardened a second time in a near-square outline
 (`signoff/grenadier_stage_square.toml`). Release 1.0's scripts build both, with the settings in
 `flow/stage_square/` and `flow/two_stage/`; [doc/plan.rst](doc/plan.rst) describes its arrangement, clock trunk,
-grid and latency.
+grid, port registers and latency.
 
-![Routed two-stage top, run r24: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
+![Routed two-stage top, run r26: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
 
-**Status:** `grenadier_stage_square` is SIGNOFF PASS. `grenadier_two_stage` is routed and its sign-off passes 27
-checks but is not signed off: the clock-port checks fail (`clocks`), hold misses by 4.1 ps on four scan links at
-FF (`slack`), and the top's core insertion and skew targets are missed. Every open item is a row of
-`signoff/pending`. Release 1.1 has not been run.
+**Status:** both levels are SIGNOFF PASS: `grenadier_stage_square` (28 checks, run r24's session) and
+`grenadier_two_stage` (30 checks, run r26). The derivative's own figures miss three targets: core skew and
+insertion over all levels (finding D1, after three arrangements), utilization after routing (56.2% against 52 to
+56%) and flat timing (hold on two input paths, counted from a different mean). Each is a row of `signoff/pending`.
+Release 1.1, one clean `make signoff` with `signoff run --release` at all four levels, has not landed.
 
 ### Targets and results of the derivative
 
-Figures of the top come from run r24 ([runs/r24_two_stage_signoff.rst](runs/r24_two_stage_signoff.rst)) on the flow
-of commit f97870e, those of the square stage from the same session's sign-off of that level (its flow has not
-changed since 3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on
-sign-off's netlists and parasitics of both levels.
+Figures of the top come from run r26 ([runs/r26_two_stage_signoff.rst](runs/r26_two_stage_signoff.rst)) on the flow
+of commit 3071f8f, those of the square stage from run r24's sign-off of that level (its flow has not changed since
+3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on sign-off's
+netlists and parasitics of both levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -125,31 +126,37 @@ sign-off's netlists and parasitics of both levels.
 | Mutants caught, all / control | 85% / 70% | top 100% / 95% (one control survivor), square stage 96.7% / 100% (one survivor); listed in `tb/README.rst` | sign-off of each level |
 | D3: one more channel flop on one path into stage 2 | caught | caught by the bench (`tests/faults/channel_flop_one_path.patch`) | sign-off's `faults` at the top |
 | Square stage: setup / hold / drop | 0 ps / 0 ps / 0.5% | +14.2 ps (SS) / +0.7 ps (FF) / 0.33%; 61.6 mW on the workload (estimate at the register files) | square stage sign-off: SIGNOFF PASS, 28 checks |
+| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | top sign-off, run r26 |
 | Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels | top sign-off, `size` and `goals` |
-| Top: setup, func and shift, SS TT FF | 0 ps | met; +10.0 ps at SS in func | top sign-off |
-| Top: hold, func and shift | 0 ps | **-4.1 ps at FF** on four scan links of the output unit; met at SS and TT | top sign-off, open |
-| Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | **core 62.2 ps, strobes 225 to 231 ps** | top sign-off, open |
+| Top: setup, func and shift, SS TT FF | 0 ps | +10.0 ps at SS in func | top sign-off |
+| Top: hold, func and shift | 0 ps | +2.6 ps (shift, FF); +8.1 ps in func at FF | top sign-off |
+| Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | met at SS, TT and FF; the lanes' capture flops are listed as clocked apart for pin timing | top sign-off |
 | Top: static drop per rail | 1.5% | 0.96% | top sign-off |
-| Top: power on the workload, both blocks | | 142.8 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
+| Top: power on the workload, both blocks | | 142.9 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
 | Router violations, DRC, LVS | clean | 0, clean (79 of 392 windows), clean (traced to cell pins) | top sign-off |
-| Core skew over all levels | 80 ps | **208.7 ps (SS)**, 165.0 ps (FF) | `scripts/clock_skew`, open |
-| Core insertion | 350 ps | **415.0 ps at SS** | `scripts/clock_skew`, open |
+| Core skew over all levels | 80 ps | **209.0 ps (SS)**, 165.2 ps (FF) | `scripts/clock_skew`, open |
+| Core insertion | 350 ps | **415.2 ps at SS** | `scripts/clock_skew`, open |
 | Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.7 ps / 3.4 to 4.1 ps at SS | `scripts/strobe_spread` |
-| SLVT share of cells | 25% | 0.28% (328 of 116,886) | `scripts/slvt_share` |
-| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, **56.1%** after routing | `scripts/utilization`, open |
-| Idle standard-cell power | 15% | 1.45% (1.043 mW parked after traffic over 71.8 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
-| Flat timing over the top and both stage copies | 0 ps | **setup -23.3 ps in func at SS (8 endpoints), hold -30.4 ps in func at FF (11 endpoints)**; shift met | `scripts/flat_timing`, open |
+| SLVT share of cells | 25% | 0.28% (331 of 117,079) | `scripts/slvt_share` |
+| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, **56.2%** after routing | `scripts/utilization`, open |
+| Idle standard-cell power | 15% | 1.46% (1.046 mW parked after traffic over 71.9 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
+| Flat timing over the top and both stage copies | 0 ps | setup met (+5.8 ps at SS); **hold -23.6 ps at FF and -7.1 ps at SS in func**, from `m_axis_tready` into two output registers; shift met | `scripts/flat_timing`, open |
+| Scan inputs reach SI inputs alone (basis of their case analysis in func) | | passes: 16 of 16 | `make two-stage-scan-in-cone` |
 | Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, 1,036 to 1,037 flops at the top, 431 in the stage | `make two-stage-scan-shift` |
 | Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `make two-stage-xcheck` |
+| Hand-off views | | written; `scripts/liberty_check` passed (worst +1.01 ps on an arc of 478.4 ps at SS; output hold stated, not compared) | `make handoff-two-stage` |
 
-The top's clock is where the derivative stands. The front branch's registers in the west strip are reached across
-the first block and arrive up to 415 ps at SS on routed wires, while the blocks' registers arrive at 294 to 344 ps;
-regional taps with repeater chains (run r22) came out later still. Meeting the core tree's lateness in shift mode is
-what sets the lane write sides late, and that in turn breaks the strobes' port-register skew. Release 1.1, one
-clean `make signoff` with `signoff run --release` at all four levels, waits for these.
+The top's clock is where the derivative's figures stand. The front branch's registers in the west strip are reached
+across the first block and arrive up to 415 ps at SS on routed wires, while the blocks' registers arrive at 294 to
+344 ps; regional taps with repeater chains (run r22) came out later still. Sign-off's own checks pass on this tree:
+they hold the registers on port paths near the mean, which the routed ECO arranges, not the whole tree. Flat
+timing's hold misses come from the register that the port budgets count from: over both levels the mean arrival is
+about 30 ps earlier at FF than over the top's own registers, which sign-off uses, and the ECO's pads on the output
+unit's clock pins add the rest.
 
-Release 1.0 still builds and signs off from the same checkout: run r23 rebuilt it from a clean clone of a44ca69
-with every figure as in r18.
+Release 1.0 still builds and signs off from the same checkout: run r27 rebuilt it from a clean clone of e1f14b0
+with every figure as in r18; the later commits change only steps that the derivative's settings or make rules
+switch on (reasoned, not re-run).
 
 ## Layout of the repository
 
