@@ -314,6 +314,17 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 1,656 (top), 7,167 (stage)
      - :doc:`r27_one_stage_rebuilt`
+   * - r28
+     - all four levels
+     - release 1.1 run: one clean ``make signoff`` and ``signoff run --release`` at each level, all SIGNOFF PASS;
+       the derivative's figure misses of r26 stand
+     - 0 / +10.0
+     - 
+     - +5.0 / +2.6
+     - 
+     - 0, clean
+     - 1,656 / 2,388 (tops)
+     - :doc:`r28_release_1_1`
 
 RTL freeze
 ----------

@@ -103,3 +103,36 @@ Core skew and insertion over all levels are as in r24: finding D1, after the thr
 
 ``make handoff-two-stage`` wrote the views of both levels and ran ``scripts/liberty_check``; its result is in the
 README's derivative table.
+
+DRC draws on this layout
+------------------------
+
+r25's draws at the two-stage top were of r24's layout. On r26's layout, ``signoff run
+signoff/grenadier_two_stage.toml --only drc --seed N -j 3`` drew two more samples of 79 windows (seeds 2 and 3;
+the full sign-off run's draw stands as seed 1). All passed, with 76,393, 75,037 and 76,338 markers in the rules
+that stock blocks break too. ``scripts/drc_windows`` reads their union as 122 of the die's 392 windows (31.1%), on
+a grid of 28 x 14 windows of 9.70 x 9.78 um. As in r25 the draws favour the die's edges: every draw takes the
+north and south rows and the west column, so further seeds add few windows, and most of the die stays unchecked
+(row ``drc_coverage`` of ``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Seed
+     - Windows (column, row from the south-west corner)
+   * - 1
+     - 0,1 0,2 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,11 1,1 2,0 2,1 2,2 2,7 2,8 2,9 2,10 2,11 2,12 2,13 3,0 3,1 3,2 3,4 3,6
+       3,7 3,9 3,11 3,12 3,13 4,0 4,9 4,13 5,13 6,3 6,8 6,9 6,13 7,13 8,13 9,5 9,13 10,5 10,9 10,13 12,13 13,0 13,13
+       14,13 15,5 15,7 15,8 15,9 15,10 15,11 15,12 15,13 16,13 17,1 17,13 18,13 19,0 19,13 20,3 20,11 20,13 21,13
+       22,10 23,13 25,1 26,0 26,3 27,0 27,1 27,2 27,3 27,4 27,7
+   * - 2
+     - 0,2 0,3 0,4 0,5 0,7 0,8 0,9 0,10 0,11 0,12 1,1 1,2 1,11 1,12 2,0 2,1 2,4 2,5 2,7 2,8 2,9 2,10 2,12 2,13 3,0
+       3,1 3,2 3,3 3,4 3,5 3,6 3,7 3,8 3,9 3,10 3,12 3,13 4,0 4,13 5,13 6,10 6,12 6,13 7,13 8,13 9,6 9,10 9,13 10,10
+       10,13 11,13 12,6 12,13 13,13 14,13 15,3 15,8 15,10 15,11 15,12 15,13 16,13 17,5 17,13 18,13 19,4 19,13 20,13
+       21,9 22,1 22,13 23,13 26,0 26,10 27,0 27,3 27,4 27,6 27,7
+   * - 3
+     - 0,2 0,3 0,4 0,7 0,8 0,9 0,11 0,12 1,11 1,12 1,13 2,0 2,1 2,2 2,4 2,6 2,7 2,9 2,11 2,12 2,13 3,0 3,1 3,2 3,3
+       3,4 3,6 3,7 3,8 3,9 3,10 3,12 3,13 4,0 4,13 5,10 5,12 6,13 7,13 8,13 9,11 9,13 10,6 10,9 10,10 10,13 11,6
+       11,13 12,13 13,5 13,13 14,13 15,4 15,8 15,9 15,10 15,11 15,12 15,13 16,13 18,10 18,13 19,13 20,0 20,12 20,13
+       21,13 22,8 22,13 23,2 23,9 24,3 26,0 27,0 27,1 27,2 27,3 27,7 27,12

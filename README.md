@@ -13,7 +13,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), and the review findings with their
 fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
-**Status: release 1.0. Both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
+**Release 1.1 (commit ba0b6bf, run r28) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with three of the derivative's own figure targets open ([below](#release-11)).**
+
+**Status of release 1.0: both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
 `build/` (linked under `/var/cache`), on 8 threads. It rebuilt both levels from RTL to GDS, signed off each level,
 ran the scan shift simulation, the four-state reset check, the six figure scripts and `make handoff`, and every
 step passed. `signoff run --release` then ran at each level on that build.
@@ -22,8 +24,8 @@ step passed. `signoff run --release` then ran at each level on that build.
   `--release`: SIGNOFF PASS, both planted faults caught.
 - `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
   antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
-- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open items and the DRC
-  coverage of further draws (see below), none of them a miss of release 1.0's checks.
+- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open figure targets and
+  the DRC coverage of further draws (see below), none of them a miss of release 1.0's checks.
 - The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
   them.
 
@@ -95,6 +97,26 @@ Open at this release:
   reason for each.
 - The margins above are thin at FF hold, and the figures that rest on typical-only SRAM views are estimates.
 
+## Release 1.1
+
+Release 1.1 is commit ba0b6bf: release 1.0 as it was, and the two-stage derivative signed off at both of its
+levels. No tag marks it. Release run r28 ([runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)) ran `make signoff`
+once from a fresh clone with an empty `build/` (linked under `/var/cache`), on 8 threads a level, in 2 hours 18
+minutes: it rebuilt all four levels from RTL to GDS, signed off each, and ran the scan shift simulation, the
+four-state reset check, the scan-input check, the figure scripts and the hand-off views. `signoff run --release`
+then ran at each level on that build:
+
+- `grenadier_stage`: SIGNOFF PASS, 29 checks passed. `grenadier`: SIGNOFF PASS, 31 checks, all 8 planted faults
+  caught. Every figure equals release 1.0's (run r18).
+- `grenadier_stage_square`: SIGNOFF PASS, 28 checks. `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted
+  faults caught, its record within 2% of `runs/signoff.csv`. Every figure equals run r26's.
+
+Open at this release, each a row of `signoff/pending`: three of the derivative's own figure targets (core skew and
+insertion over all levels, utilization after routing, flat timing's hold on two input paths), which sign-off does
+not judge and which make the derivative's half of `make signoff` exit 2; and the DRC windows that the draws have
+not reached at either top. The figures that rest on abstract or typical-only SRAM and register-file views are
+estimates, as in release 1.0.
+
 ## Two-stage derivative (signed off; figure targets open)
 
 The derivative is the same RTL built with `STAGES = 2` (`-DGRENADIER_STAGES=2`): stage 1 and stage 2 side by side in
@@ -110,7 +132,7 @@ grid, port registers and latency.
 `grenadier_two_stage` (30 checks, run r26). The derivative's own figures miss three targets: core skew and
 insertion over all levels (finding D1, after three arrangements), utilization after routing (56.2% against 52 to
 56%) and flat timing (hold on two input paths, counted from a different mean). Each is a row of `signoff/pending`.
-Release 1.1, one clean `make signoff` with `signoff run --release` at all four levels, has not landed.
+Release 1.1 (run r28) rebuilt both levels from a clean clone and reproduced every figure below.
 
 ### Targets and results of the derivative
 
@@ -154,9 +176,8 @@ timing's hold misses come from the register that the port budgets count from: ov
 about 30 ps earlier at FF than over the top's own registers, which sign-off uses, and the ECO's pads on the output
 unit's clock pins add the rest.
 
-Release 1.0 still builds and signs off from the same checkout: run r27 rebuilt it from a clean clone of e1f14b0
-with every figure as in r18; the later commits change only steps that the derivative's settings or make rules
-switch on (reasoned, not re-run).
+Release 1.0 still builds and signs off from the same checkout: run r27 rebuilt it from a clean clone of e1f14b0,
+and release run r28 from a clean clone of the release commit, each with every figure as in r18.
 
 ## Layout of the repository
 
@@ -190,7 +211,7 @@ what a package manager can bring.
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make stage-signoff`, `make top-signoff TOP_STAGE_LEF=... TOP_STAGE_LIB=...` | one level to GDS and its sign-off run; the top's back end reads the stage's routed views from `build/grenadier_stage/views/`, as `make signoff` passes them |
-| `make square-views`, `make two-stage-cts`, `make two-stage-final`, `make two-stage-signoff`, `make two-stage-figures`, `make two-stage-scan-shift`, `make two-stage-xcheck`, `make handoff-two-stage` | the two-stage derivative's steps: the square stage to its views, the top's clock-tree trial (`CTS_TRIAL=1` on the tree step stops after `reports/cts_clock.txt`), the top to GDS, its sign-off, figures, scan and reset checks and hand-off views |
+| `make square-views`, `make two-stage-cts`, `make two-stage-final`, `make two-stage-signoff`, `make two-stage-figures`, `make two-stage-scan-shift`, `make two-stage-xcheck`, `make two-stage-scan-in-cone`, `make handoff-two-stage` | the two-stage derivative's steps: the square stage to its views, the top's clock-tree trial (`CTS_TRIAL=1` on the tree step stops after `reports/cts_clock.txt`), the top to GDS (with a last hold round, `eco_hold`, after the two ECO rounds), its sign-off, figures, scan and reset checks, the check that the scan inputs reach SI inputs alone, and hand-off views |
 | `scripts/drc_windows --die W H FOLDER...` | lists the windows that sign-off's DRC drew in each run folder and their union |
 | `make figures` | the project's own figures (`scripts/`): SLVT share, utilization, clock skew and insertion, strobe spread, idle ratio and flat timing |
 | `make layout-pictures` | the routed pictures in `runs/figures/` |
