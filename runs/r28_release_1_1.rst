@@ -35,8 +35,9 @@ first clone it was not applicable), 4 threads each, side by side.
    * - ``signoff run --release``, ``grenadier_two_stage``
      - SIGNOFF PASS, 31 passed (record 23 of 23 within 2% of ``runs/signoff.csv``)
 
-Every figure of the derivative equals run r26's (setup +10.0 ps, hold +2.6 ps, 142.9 mW, 2,387.6 um\ :sup:`2` of top
-cells, drop 0.96%; the six figure scripts' outputs are the same line for line), and every figure of release 1.0
+Every figure of the two-stage top equals run r26's (setup +10.0 ps, hold +2.6 ps, 142.9 mW, 2,387.6 um\ :sup:`2` of
+top cells, drop 0.96%; the six figure scripts' outputs are the same line for line), those of the square stage equal
+r24's sign-off of that level (setup +14.2 ps, hold +0.7 ps, 61.6 mW, drop 0.33%), and every figure of release 1.0
 equals r18's and r27's.
 
 The derivative's figure misses are those of r26 and stand in ``signoff/pending``: core skew 209.0 ps and insertion

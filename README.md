@@ -108,8 +108,9 @@ then ran at each level on that build:
 
 - `grenadier_stage`: SIGNOFF PASS, 29 checks passed. `grenadier`: SIGNOFF PASS, 31 checks, all 8 planted faults
   caught. Every figure equals release 1.0's (run r18).
-- `grenadier_stage_square`: SIGNOFF PASS, 28 checks. `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted
-  faults caught, its record within 2% of `runs/signoff.csv`. Every figure equals run r26's.
+- `grenadier_stage_square`: SIGNOFF PASS, 28 checks, every figure as in run r24's sign-off of that level.
+  `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted faults caught, its record within 2% of
+  `runs/signoff.csv`, every figure as in run r26.
 
 Open at this release, each a row of `signoff/pending`: three of the derivative's own figure targets (core skew and
 insertion over all levels, utilization after routing, flat timing's hold on two input paths), which sign-off does
