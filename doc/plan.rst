@@ -633,7 +633,7 @@ The top's grid is 1.0's: rails on M1 and M2, straps on M5 and M6 at 5.4 um, M7 s
 5.4 um and M9 at 21.6 um, both 1.6 um wide. The M7 pitch is chosen so that one VSS and VDD pair meets the centre
 line of each block: the centres stand 118.8 um apart, eleven pitches of 10.8 um, so the pitch stays 10.8 um and the
 offset is 4.477 um from the core's edge (``flow/top/pdn.tcl`` places them by query). Run r24 dropped 0.96% at the
-top on 142.8 mW of workload power, inside the top's 1.5%, and each block drops 0.33% inside its own 0.5%.
+top on 142.8 mW of workload power (r26: 0.96% on 142.9 mW), inside the top's 1.5%, and each block drops 0.33% inside its own 0.5%.
 
 Scan
 ~~~~
