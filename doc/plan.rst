@@ -626,6 +626,13 @@ round, ``eco_hold``, on the wires that the func and shift rounds leave. It only 
 under 12 ps of hold, on each chain head under 24 ps from its scan input, then ``repair_timing -hold`` at 8 ps, all
 with ``scan_en`` free so that the registers behind the root gates are timed.
 
+The same round gives each register D input that a data input port reaches (the stream's ``m_axis_tready`` and the
+AXI4-Lite inputs; not the clocks, resets, lanes or scan inputs) 50 ps of hold at the top, where its setup keeps at
+least 150 ps. The top's port budgets count from the mean arrival of its own registers; flat, over both levels, the
+mean comes about 39 ps earlier at FF, because the stage blocks' registers arrive ahead of the top's. Run r26's flat
+timing found hold 23.6 ps short at FF from ``m_axis_tready`` into the output unit, where the top's sign-off had
++15.7 ps; the delay cells meet both counts.
+
 Grid and drop
 ~~~~~~~~~~~~~
 

@@ -9,6 +9,7 @@ ci:
 	$(SIGNOFF) run signoff/grenadier.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/grenadier_two_stage.toml --only lock,design,bench
 	python3 model/check_vectors.py
+	$(MAKE) full-drc-selftest
 	$(MAKE) stage-place
 	$(SIGNOFF) run signoff/grenadier_stage.toml --early $(CI_STAGE_PLACED)
 	$(MAKE) top-synth

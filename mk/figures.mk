@@ -90,3 +90,28 @@ two-stage-xcheck: $(FIGURES_SQUARE_DIR)/final/final.odb $(FIGURES_TWO_DIR)/final
 # The derivative's scan inputs reach SI inputs alone, on which its SDC's case analysis in func rests
 two-stage-scan-in-cone: $(FIGURES_TWO_DIR)/final/final.odb
 	scripts/scan_in_cone $(FIGURES_TWO_DIR)/final/final.v
+
+# The kit's deck over the whole die of each top (scripts/full_drc), where sign-off's drawn windows leave most of it
+# unchecked; it reads the rules that sign-off's drc of the same layout showed, so it runs after that sign-off
+FULL_DRC_DIR := $(BUILD)/full_drc
+.PHONY: full-drc two-stage-full-drc full-drc-selftest
+
+full-drc: $(BUILD)/grenadier/final/final.gds
+	@mkdir -p $(FULL_DRC_DIR)
+	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier/drc \
+	  --work $(FULL_DRC_DIR)/grenadier | tee $(FULL_DRC_DIR)/grenadier.txt
+
+two-stage-full-drc: $(FIGURES_TWO_DIR)/final/final.gds
+	@mkdir -p $(FULL_DRC_DIR)
+	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier_two_stage/drc \
+	  --work $(FULL_DRC_DIR)/grenadier_two_stage | tee $(FULL_DRC_DIR)/grenadier_two_stage.txt
+
+# Its own test: a layout with an M2 wire under the width rule fails it (exit 1), and passes once sign-off's list
+# shows that rule
+full-drc-selftest:
+	rm -rf $(FULL_DRC_DIR)/selftest
+	$(PYTHON_EXE) tests/cases/full_drc/make_case.py $(FULL_DRC_DIR)/selftest
+	cd $(FULL_DRC_DIR)/selftest; status=0; $(CURDIR)/scripts/full_drc --gds case.gds --signoff-drc drc --work bad \
+	  > bad.txt || status=$$?; cat bad.txt; test $$status -eq 1 && grep -q 'FAILED.*M2.W.1' bad.txt
+	cd $(FULL_DRC_DIR)/selftest; echo "M2.W.1 0.0 0.0 2.0 0.01" >> drc/violations.txt; \
+	  $(CURDIR)/scripts/full_drc --gds case.gds --signoff-drc drc --work good

@@ -574,6 +574,43 @@ if {$eco_mode eq "func"} {
   lassign [pad_lane_hold $links $link_margin 3 eco_link_hold {}] link_added link_lines
   append report "scan links under $link_margin ps of hold, func with scan_en free, before and after (ps)\n$link_lines"
   append report "scan links [llength $links], delay cells $link_added\n"
+  # Register D inputs that data input ports reach, under eco_input_hold_margin_ps of hold
+  # The top's port budgets count from the mean arrival of its own registers. Counted over both levels, as the
+  # flat timing figure counts them, the mean comes earlier at FF, and so the ports' hold is shorter there (run
+  # r26: 39 ps shorter into the output unit from m_axis_tready). Delay cells go in at the D input alone, and
+  # only where setup at the pin keeps eco_input_setup_floor_ps for them. Clocks, resets, the lanes (timed
+  # against their strobes) and the scan inputs are left out.
+  set port_margin [expr {[info exists eco_input_hold_margin_ps] ? $eco_input_hold_margin_ps : 0.0}]
+  set setup_floor [expr {[info exists eco_input_setup_floor_ps] ? $eco_input_setup_floor_ps : 150.0}]
+  set port_endpoints {}
+  set port_skipped {}
+  if {$port_margin > 0} {
+    # Names first: a later query of the timer frees the paths that find_timing_paths returned
+    set candidates {}
+    foreach port [all_inputs] {
+      if {[regexp {_clk$|_strobe$|^lane|_rst_n$|^scan_en$|^scan_in} [get_full_name $port]]} {
+        continue
+      }
+      foreach path [find_timing_paths -from $port -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set endpoint [get_property $path endpoint]
+        if {![get_property $endpoint is_port] && [get_property $path slack] < $port_margin} {
+          lappend candidates [get_full_name $endpoint]
+        }
+      }
+    }
+    foreach name [lsort -unique $candidates] {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup < $setup_floor} {
+        lappend port_skipped $name
+      } else {
+        lappend port_endpoints $name
+      }
+    }
+  }
+  lassign [pad_lane_hold $port_endpoints $port_margin 3 eco_port_hold {}] port_added port_lines
+  append report "D inputs under $port_margin ps of hold from data input ports, before and after (ps)\n$port_lines"
+  append report "port endpoints [llength $port_endpoints], delay cells $port_added, left for setup: [llength $port_skipped] $port_skipped\n"
   # Then any D input under 8 ps, with a small budget
   repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
   set_case_analysis 0 [get_ports scan_en]

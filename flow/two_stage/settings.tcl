@@ -50,3 +50,10 @@ set eco_clock_slew_ps 66.0
 set scan_hold_cells 8
 set eco_block_setup_margin_ps 40.0
 set eco_scan_link_margin_ps 12.0
+
+# The last hold round also gives every register D input that a data input
+# port reaches 50 ps of hold at the top (flow/top/eco.tcl), where setup at
+# the pin keeps 150 ps: flat, over both levels, the ports' budgets count from
+# a mean arrival about 39 ps earlier at FF (run r26).
+set eco_input_hold_margin_ps 50.0
+set eco_input_setup_floor_ps 150.0

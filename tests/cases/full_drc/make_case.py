@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+"""Writes a small layout for scripts/full_drc's own test: an M2 wire 10 nm wide, under the deck's M2 width of 18 nm,
+with an empty DEF beside it and a sign-off violations list that shows only M1.S.2. full_drc must fail on it
+(exit 1), naming the M2 rule; with that rule added to the list it must pass.
+
+    $PYTHON_EXE tests/cases/full_drc/make_case.py DIR
+"""
+
+import os
+import sys
+
+import klayout.db as kdb
+
+folder = sys.argv[1]
+os.makedirs(os.path.join(folder, "drc"), exist_ok=True)
+layout = kdb.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("full_drc_case")
+m2 = layout.layer(20, 0)
+top.shapes(m2).insert(kdb.DBox(0.0, 0.0, 2.0, 0.010))
+layout.write(os.path.join(folder, "case.gds"))
+with open(os.path.join(folder, "case.def"), "w") as handle:
+    handle.write("VERSION 5.8 ;\nDESIGN full_drc_case ;\nUNITS DISTANCE MICRONS 1000 ;\nEND DESIGN\n")
+with open(os.path.join(folder, "drc", "violations.txt"), "w") as handle:
+    handle.write("M1.S.2 0.0 0.0 0.1 0.1\n")
