@@ -15,6 +15,11 @@ FOLDERS = {
     2: REPOSITORY / "tests" / "cases" / "two_stage",
 }
 
+# Folders inside the vector folders that hold another test's inputs, with the generator that each must hold
+OTHER_CASES = {
+    REPOSITORY / "tests" / "cases" / "full_drc": "make_case.py",
+}
+
 
 def first_difference(expected, actual):
     expected_lines = expected.read_text().splitlines()
@@ -50,9 +55,15 @@ def check(cases, stages):
                 problems.append(f"{name}: missing")
             elif committed.read_bytes() != (fresh / name).read_bytes():
                 problems.append(f"{name}: differs, {first_difference(fresh / name, committed)}")
+        others = {folder.resolve(): generator for folder, generator in OTHER_CASES.items()}
         for path in sorted(cases.iterdir()):
-            if path.name not in generated and path.resolve() not in nested:
-                problems.append(f"{path.name}: not written by the generator")
+            if path.name in generated or path.resolve() in nested:
+                continue
+            if path.resolve() in others:
+                if not (path / others[path.resolve()]).is_file():
+                    problems.append(f"{path.name}: another test's folder without its generator {others[path.resolve()]}")
+                continue
+            problems.append(f"{path.name}: not written by the generator")
     return problems
 
 

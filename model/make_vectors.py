@@ -236,7 +236,8 @@ must not be edited by hand. From the repository root, ``python3 model/make_vecto
 ``python3 model/check_vectors.py`` fails if they, or the two-stage vectors, differ from what the model
 produces. The vectors of the two-stage derivative (``STAGES`` = 2) are in ``two_stage/``, written by
 ``python3 model/make_vectors.py --stages 2``. They have the same blocks and configurations, and only their
-expected outputs differ."""
+expected outputs differ. ``full_drc/`` is no vector set: it holds ``make_case.py``, which writes the layout of the
+full-die DRC script's own test (``make full-drc-selftest``)."""
         stage_note = f"""Configuration 3 keeps every bin
 but DC at full scale in stage 1, so the spike block saturates the output. Configuration 4 is a low-pass
 from DC with the upper edge and the scale of configuration 1. It is the only configuration in which bin 0
