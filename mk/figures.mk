@@ -112,6 +112,7 @@ full-drc-selftest:
 	rm -rf $(FULL_DRC_DIR)/selftest
 	$(PYTHON_EXE) tests/cases/full_drc/make_case.py $(FULL_DRC_DIR)/selftest
 	cd $(FULL_DRC_DIR)/selftest; status=0; $(CURDIR)/scripts/full_drc --gds case.gds --signoff-drc drc --work bad \
-	  > bad.txt || status=$$?; cat bad.txt; test $$status -eq 1 && grep -q 'FAILED.*M2.W.1' bad.txt
+	  > bad.txt || status=$$?; cat bad.txt; test $$status -eq 1 && grep -q 'FAILED.*M2.W.1' bad.txt && \
+	  grep -q 'on all 2 windows' bad.txt && grep -q '^FIGURE full_drc_markers 2$$' bad.txt
 	cd $(FULL_DRC_DIR)/selftest; echo "M2.W.1 0.0 0.0 2.0 0.01" >> drc/violations.txt; \
 	  $(CURDIR)/scripts/full_drc --gds case.gds --signoff-drc drc --work good

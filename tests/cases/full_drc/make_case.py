@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Writes a small layout for scripts/full_drc's own test: an M2 wire 10 nm wide, under the deck's M2 width of 18 nm,
-with an empty DEF beside it and a sign-off violations list that shows only M1.S.2. full_drc must fail on it
+"""Writes a small layout for scripts/full_drc's own test: two M2 wires 10 nm wide, under the deck's M2 width of 18
+nm, the second across the border of the die's two windows (a mark on layer 235, which the deck does not
+read, makes the die 20 um wide), so that both windows find it and it must count once
+(two markers in all), with an empty DEF beside it and a sign-off violations list that shows only M1.S.2. full_drc must fail on it
 (exit 1), naming the M2 rule; with that rule added to the list it must pass.
 
     $PYTHON_EXE tests/cases/full_drc/make_case.py DIR
@@ -18,6 +20,9 @@ layout.dbu = 0.001
 top = layout.create_cell("full_drc_case")
 m2 = layout.layer(20, 0)
 top.shapes(m2).insert(kdb.DBox(0.0, 0.0, 2.0, 0.010))
+top.shapes(m2).insert(kdb.DBox(8.0, 0.0, 12.0, 0.010))
+# A mark on a layer that the deck does not read stretches the die to 20 um: two windows of 10 um
+top.shapes(layout.layer(235, 0)).insert(kdb.DBox(19.9, 0.0, 20.0, 0.1))
 layout.write(os.path.join(folder, "case.gds"))
 with open(os.path.join(folder, "case.def"), "w") as handle:
     handle.write("VERSION 5.8 ;\nDESIGN full_drc_case ;\nUNITS DISTANCE MICRONS 1000 ;\nEND DESIGN\n")
