@@ -94,17 +94,18 @@ two-stage-scan-in-cone: $(FIGURES_TWO_DIR)/final/final.odb
 # The kit's deck over the whole die of each top (scripts/full_drc), where sign-off's drawn windows leave most of it
 # unchecked; it reads the rules that sign-off's drc of the same layout showed, so it runs after that sign-off
 FULL_DRC_DIR := $(BUILD)/full_drc
+FULL_DRC_JOBS ?= 8
 .PHONY: full-drc two-stage-full-drc full-drc-selftest
 
 full-drc: $(BUILD)/grenadier/final/final.gds
 	@mkdir -p $(FULL_DRC_DIR)
 	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier/drc \
-	  --work $(FULL_DRC_DIR)/grenadier | tee $(FULL_DRC_DIR)/grenadier.txt
+	  --work $(FULL_DRC_DIR)/grenadier --jobs $(FULL_DRC_JOBS) --timeout 240 | tee $(FULL_DRC_DIR)/grenadier.txt
 
 two-stage-full-drc: $(FIGURES_TWO_DIR)/final/final.gds
 	@mkdir -p $(FULL_DRC_DIR)
 	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier_two_stage/drc \
-	  --work $(FULL_DRC_DIR)/grenadier_two_stage | tee $(FULL_DRC_DIR)/grenadier_two_stage.txt
+	  --work $(FULL_DRC_DIR)/grenadier_two_stage --jobs $(FULL_DRC_JOBS) --timeout 240 | tee $(FULL_DRC_DIR)/grenadier_two_stage.txt
 
 # Its own test: a layout with an M2 wire under the width rule fails it (exit 1), and passes once sign-off's list
 # shows that rule
