@@ -316,8 +316,8 @@ stage's placed database, so top-level figures that cross the block are estimates
      - :doc:`r27_one_stage_rebuilt`
    * - r28
      - all four levels
-     - release 1.1 run: one clean ``make signoff`` and ``signoff run --release`` at each level, all SIGNOFF PASS;
-       the derivative's figure misses of r26 stand
+     - release 1.1 candidate (ba0b6bf, superseded by r30): one clean ``make signoff`` and ``signoff run
+       --release`` at each level, all SIGNOFF PASS; the derivative's figure misses of r26 stand
      - 0 / +10.0
      - 
      - +5.0 / +2.6
@@ -325,6 +325,28 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0, clean
      - 1,656 / 2,388 (tops)
      - :doc:`r28_release_1_1`
+   * - r29
+     - two-stage top
+     - r26's layout with the last hold round padding the D inputs that data input ports reach to 50 ps
+       (6 delay cells): SIGNOFF PASS, 30 checks; flat timing met (hold +0.7 ps at FF, +15.2 ps at SS)
+     - +10.0
+     - 
+     - +2.6
+     - 
+     - 0, clean
+     - 2,388 (top)
+     - :doc:`r29_two_stage_input_hold`
+   * - r30
+     - all four levels
+     - release 1.1 run on the r29 flow: one clean ``make signoff``, ``signoff run --release`` at each level,
+       and ``scripts/full_drc`` on every window of both tops
+     - 0 / +10.0
+     - 
+     - +5.0 / +2.6
+     - 
+     - 0, clean; full-die: GATE.S.1 beyond the draw (1.0), 119 of 392 windows (two-stage)
+     - 1,656 / 2,388 (tops)
+     - :doc:`r30_release_1_1`
 
 RTL freeze
 ----------

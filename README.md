@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), and the review findings with their
 fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
-**Release 1.1 (commit ba0b6bf, run r28) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with three of the derivative's own figure targets open ([below](#release-11)).**
+**Release 1.1 (commit c4a88ca, run r30) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with two of the derivative's own figure targets open ([below](#release-11)).**
 
 **Status of release 1.0: both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
 `build/` (linked under `/var/cache`), on 8 threads. It rebuilt both levels from RTL to GDS, signed off each level,
@@ -25,7 +25,7 @@ step passed. `signoff run --release` then ran at each level on that build.
 - `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
   antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
 - `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open figure targets and
-  the DRC coverage of further draws (see below), none of them a miss of release 1.0's checks.
+  the coverage of sign-off's DRC draws, a `tool:` row (see below), none of them a miss of release 1.0's checks.
 - The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
   them.
 
@@ -36,8 +36,10 @@ Things to know about these results:
 - ASAP7 has no LVS deck, so sign-off's `lvs` traces the GDS's metal and vias to the cells' pins and extracts no
   devices. Its `drc` ran the kit's deck on a sample of windows (sign-off's default draw, 47 of 231 at the top).
   Fourteen further draws on run r23's rebuild of the same layout ([runs/r25_drc_draws.rst](runs/r25_drc_draws.rst))
-  were all clean and bring the windows checked to 111 of 231 (48.1%); the draws favour the die's edges, so most of
-  the die is still not covered (row `drc_coverage` of `signoff/pending`). The kit has no antenna rules, so `antenna`
+  were all clean and bring the windows checked to 111 of 231 (48.1%). The draw ranks windows by the top's own signal
+  wires and seldom reaches those over the stage block, so further draws add little (row `drc_coverage` of
+  `signoff/pending`, a `tool:` row). `scripts/full_drc` stands in: release run r30 ran the kit's deck on all 231
+  windows of its rebuild of this layout and found one rule beyond those of sign-off's draw: GATE.S.1 (the gate pitch, 44 markers), which sign-off lists among the rules that the kit's cells and their abutment break in stock blocks. The kit has no antenna rules, so `antenna`
   is not applicable.
 - The thinnest margins are hold at FF: +5.0 ps in shift mode at the top, from a lane FIFO register into the aligner,
   +6.7 ps in func at the top and +6.4 ps in the stage block. The constraints' 8 ps of hold uncertainty is already counted in them.
@@ -99,24 +101,38 @@ Open at this release:
 
 ## Release 1.1
 
-Release 1.1 is commit ba0b6bf: release 1.0 as it was, and the two-stage derivative signed off at both of its
-levels. No tag marks it. Release run r28 ([runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)) ran `make signoff`
-once from a fresh clone with an empty `build/` (linked under `/var/cache`), on 8 threads a level, in 2 hours 18
-minutes: it rebuilt all four levels from RTL to GDS, signed off each, and ran the scan shift simulation, the
-four-state reset check, the scan-input check, the figure scripts and the hand-off views. `signoff run --release`
-then ran at each level on that build:
+Release 1.1 is commit c4a88ca: release 1.0 as it was, and the two-stage derivative signed off at both of its
+levels, with the last hold round of run r29 ([runs/r29_two_stage_input_hold.rst](runs/r29_two_stage_input_hold.rst))
+that closed flat timing. No tag marks it. Release run r30 ([runs/r30_release_1_1.rst](runs/r30_release_1_1.rst))
+ran `make signoff` once from a fresh clone of commit 4337113 with an empty `build/` (linked under `/var/cache`), on
+8 threads a level, in 4 hours 42 minutes (the machine shared with the other runs of r30): it rebuilt all four levels from RTL to GDS, signed off each, and ran the scan
+shift simulation, the four-state reset check, the scan-input check, the figure scripts and the hand-off views. The
+commits from 4337113 to c4a88ca change no step that `make signoff` runs (CI, the vector check, the full-die DRC
+script and its make targets, and `signoff/pending`). `signoff run --release` then ran at each level on that build, from a clone of c4a88ca:
 
-- `grenadier_stage`: SIGNOFF PASS, 29 checks passed. `grenadier`: SIGNOFF PASS, 31 checks, all 8 planted faults
-  caught. Every figure equals release 1.0's (run r18).
+- `grenadier_stage`: SIGNOFF PASS, 29 checks passed, both planted faults caught. `grenadier`: SIGNOFF PASS, 31
+  checks, all 8 planted faults caught. Every figure equals release 1.0's (run r18), the six figure scripts' and
+  `liberty_check`'s outputs among them.
 - `grenadier_stage_square`: SIGNOFF PASS, 28 checks, every figure as in run r24's sign-off of that level.
-  `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted faults caught, its record within 2% of
-  `runs/signoff.csv`, every figure as in run r26.
+  `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted faults caught, its record (23 figures) within 2% of
+  `runs/signoff.csv`, every figure as in run r29.
 
-Open at this release, each a row of `signoff/pending`: three of the derivative's own figure targets (core skew and
-insertion over all levels, utilization after routing, flat timing's hold on two input paths), which sign-off does
-not judge and which make the derivative's half of `make signoff` exit 2; and the DRC windows that the draws have
-not reached at either top. The figures that rest on abstract or typical-only SRAM and register-file views are
-estimates, as in release 1.0.
+`scripts/full_drc` then ran the kit's deck on every 10 um window of both tops (below), which sign-off's sampled
+`drc` does not reach. On release 1.0's top (all 231 windows; its last pass re-checked 212 of them in 46 minutes, 10 at a time) it fails on one rule
+beyond the draw's, GATE.S.1 (the gate pitch, 44 markers), which sign-off lists among the rules that the kit's cells
+and their abutment break in stock blocks. On the two-stage top it had checked 119 of 392 windows when this release
+was recorded, with no rule beyond the draw's among them; that run is not complete.
+
+An earlier candidate, commit ba0b6bf (release run r28, [runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)), is
+superseded: its derivative missed flat timing's hold on two paths from `m_axis_tready` (-23.6 ps at FF), which run
+r29 closed.
+
+Open at this release, each a row of `signoff/pending`: two of the derivative's own figure targets (core skew and
+insertion over all levels, and utilization after routing), which sign-off does not judge and which make the
+derivative's half of `make signoff` exit 2; and the coverage of sign-off's DRC draws, a `tool:` row: the draw ranks
+windows by the top's own signal wires and seldom reaches those over the hardened blocks, so `scripts/full_drc`
+stands in for it. The figures that rest on abstract or typical-only SRAM and register-file views are estimates, as
+in release 1.0.
 
 ## Two-stage derivative (signed off; figure targets open)
 
@@ -129,18 +145,18 @@ grid, port registers and latency.
 
 ![Routed two-stage top, run r26: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
 
-**Status:** both levels are SIGNOFF PASS: `grenadier_stage_square` (28 checks, run r24's session) and
-`grenadier_two_stage` (30 checks, run r26). The derivative's own figures miss three targets: core skew and
-insertion over all levels (finding D1, after three arrangements), utilization after routing (56.2% against 52 to
-56%) and flat timing (hold on two input paths, counted from a different mean). Each is a row of `signoff/pending`.
-Release 1.1 (run r28) rebuilt both levels from a clean clone and reproduced every figure below.
+**Status:** both levels are SIGNOFF PASS, in release run r30: `grenadier_stage_square` (28 checks) and
+`grenadier_two_stage` (31 checks). Flat timing over the top and both stage copies is met since run r29. The
+derivative's own figures miss two targets: core skew and insertion over all levels (finding D1, after three
+arrangements) and utilization after routing (56.2% against 52 to 56%). Each is a row of `signoff/pending`.
 
 ### Targets and results of the derivative
 
-Figures of the top come from run r26 ([runs/r26_two_stage_signoff.rst](runs/r26_two_stage_signoff.rst)) on the flow
-of commit 3071f8f, those of the square stage from run r24's sign-off of that level (its flow has not changed since
-3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on sign-off's
-netlists and parasitics of both levels.
+Every figure comes from release run r30 ([runs/r30_release_1_1.rst](runs/r30_release_1_1.rst)), a clean build of
+commit 4337113; the top's layout is that of run r29 ([runs/r29_two_stage_input_hold.rst](runs/r29_two_stage_input_hold.rst)),
+r26's with six delay cells at input-port registers, and the square stage's that of run r24 (its flow has not
+changed since 3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on
+sign-off's netlists and parasitics of both levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -149,21 +165,22 @@ netlists and parasitics of both levels.
 | Mutants caught, all / control | 85% / 70% | top 100% / 95% (one control survivor), square stage 96.7% / 100% (one survivor); listed in `tb/README.rst` | sign-off of each level |
 | D3: one more channel flop on one path into stage 2 | caught | caught by the bench (`tests/faults/channel_flop_one_path.patch`) | sign-off's `faults` at the top |
 | Square stage: setup / hold / drop | 0 ps / 0 ps / 0.5% | +14.2 ps (SS) / +0.7 ps (FF) / 0.33%; 61.6 mW on the workload (estimate at the register files) | square stage sign-off: SIGNOFF PASS, 28 checks |
-| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | top sign-off, run r26 |
+| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks (the record of `runs/signoff.csv` among them) | top sign-off |
 | Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels | top sign-off, `size` and `goals` |
 | Top: setup, func and shift, SS TT FF | 0 ps | +10.0 ps at SS in func | top sign-off |
 | Top: hold, func and shift | 0 ps | +2.6 ps (shift, FF); +8.1 ps in func at FF | top sign-off |
 | Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | met at SS, TT and FF; the lanes' capture flops are listed as clocked apart for pin timing | top sign-off |
 | Top: static drop per rail | 1.5% | 0.96% | top sign-off |
 | Top: power on the workload, both blocks | | 142.9 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
-| Router violations, DRC, LVS | clean | 0, clean (79 of 392 windows), clean (traced to cell pins) | top sign-off |
+| Router violations, DRC, LVS | clean | 0, clean on sign-off's 79 of 392 windows, clean (traced to cell pins) | top sign-off |
+| DRC on every window of the die | no rule beyond those that stock blocks break | not complete: 119 of 392 windows checked in run r30, no rule beyond sign-off's draw among them | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
 | Core skew over all levels | 80 ps | **209.0 ps (SS)**, 165.2 ps (FF) | `scripts/clock_skew`, open |
 | Core insertion | 350 ps | **415.2 ps at SS** | `scripts/clock_skew`, open |
 | Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.7 ps / 3.4 to 4.1 ps at SS | `scripts/strobe_spread` |
-| SLVT share of cells | 25% | 0.28% (331 of 117,079) | `scripts/slvt_share` |
+| SLVT share of cells | 25% | 0.28% (331 of 117,085) | `scripts/slvt_share` |
 | Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, **56.2%** after routing | `scripts/utilization`, open |
 | Idle standard-cell power | 15% | 1.46% (1.046 mW parked after traffic over 71.9 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
-| Flat timing over the top and both stage copies | 0 ps | setup met (+5.8 ps at SS); **hold -23.6 ps at FF and -7.1 ps at SS in func**, from `m_axis_tready` into two output registers; shift met | `scripts/flat_timing`, open |
+| Flat timing over the top and both stage copies | 0 ps | setup met (+5.8 ps at SS in func); hold +15.2 ps (func, SS), +0.7 ps (func, FF, inside stage 1, the square stage's own path), +35.8 ps (shift, SS), +12.1 ps (shift, FF) | `scripts/flat_timing` |
 | Scan inputs reach SI inputs alone (basis of their case analysis in func) | | passes: 16 of 16 | `make two-stage-scan-in-cone` |
 | Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, 1,036 to 1,037 flops at the top, 431 in the stage | `make two-stage-scan-shift` |
 | Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `make two-stage-xcheck` |
@@ -173,12 +190,13 @@ The top's clock is where the derivative's figures stand. The front branch's regi
 across the first block and arrive up to 415 ps at SS on routed wires, while the blocks' registers arrive at 294 to
 344 ps; regional taps with repeater chains (run r22) came out later still. Sign-off's own checks pass on this tree:
 they hold the registers on port paths near the mean, which the routed ECO arranges, not the whole tree. Flat
-timing's hold misses come from the register that the port budgets count from: over both levels the mean arrival is
-about 30 ps earlier at FF than over the top's own registers, which sign-off uses, and the ECO's pads on the output
-unit's clock pins add the rest.
+timing counts the port budgets from the mean arrival over both levels, about 39 ps earlier at FF than over the top's
+own registers, which sign-off uses; run r26 missed hold there by 23.6 ps from `m_axis_tready`. Since run r29 the
+last hold round gives each register D input that a data input port reaches 50 ps of hold at the top, with one delay
+cell at a time where setup keeps 150 ps (six cells), which meets both counts.
 
 Release 1.0 still builds and signs off from the same checkout: run r27 rebuilt it from a clean clone of e1f14b0,
-and release run r28 from a clean clone of the release commit, each with every figure as in r18.
+and release runs r28 and r30 from clean clones, each with every figure as in r18.
 
 ## Layout of the repository
 
@@ -206,7 +224,7 @@ what a package manager can bring.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off gates for the RTL and bench with coverage and mutants, the vector check, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off gates for the RTL and bench with coverage and mutants, the vector check, the self-test of `scripts/full_drc`, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
 | `make signoff` | release 1.0 and the two-stage derivative side by side, every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation and the four-state check on the final netlists, the project's figures and the hand-off views; `make signoff-one-stage` runs release 1.0's half alone |
 | `make handoff` | the hand-off views in `build/handoff/grenadier/` and `build/handoff/grenadier_stage/`: for the top its GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the stage block's own views; then `scripts/liberty_check` compares the top's Liberty with flat timing of the routed netlists |
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
@@ -214,6 +232,7 @@ what a package manager can bring.
 | `make stage-signoff`, `make top-signoff TOP_STAGE_LEF=... TOP_STAGE_LIB=...` | one level to GDS and its sign-off run; the top's back end reads the stage's routed views from `build/grenadier_stage/views/`, as `make signoff` passes them |
 | `make square-views`, `make two-stage-cts`, `make two-stage-final`, `make two-stage-signoff`, `make two-stage-figures`, `make two-stage-scan-shift`, `make two-stage-xcheck`, `make two-stage-scan-in-cone`, `make handoff-two-stage` | the two-stage derivative's steps: the square stage to its views, the top's clock-tree trial (`CTS_TRIAL=1` on the tree step stops after `reports/cts_clock.txt`), the top to GDS (with a last hold round, `eco_hold`, after the two ECO rounds), its sign-off, figures, scan and reset checks, the check that the scan inputs reach SI inputs alone, and hand-off views |
 | `scripts/drc_windows --die W H FOLDER...` | lists the windows that sign-off's DRC drew in each run folder and their union |
+| `make full-drc`, `make two-stage-full-drc` | `scripts/full_drc` on a top's final GDS after its sign-off: the kit's deck flat on every 10 um window of the die (`FULL_DRC_JOBS`, 8 at a time; about 75 s of one core a window), failing on a rule that sign-off's drc of the same layout did not list; not part of `make signoff`, since it takes about an hour a top on 8 cores. `make full-drc-selftest` is its own test |
 | `make figures` | the project's own figures (`scripts/`): SLVT share, utilization, clock skew and insertion, strobe spread, idle ratio and flat timing |
 | `make layout-pictures` | the routed pictures in `runs/figures/` |
 | `python3 model/make_vectors.py` | writes the bench vectors |
