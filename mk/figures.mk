@@ -108,7 +108,7 @@ two-stage-full-drc: $(FIGURES_TWO_DIR)/final/final.gds
 	  --work $(FULL_DRC_DIR)/grenadier_two_stage --jobs $(FULL_DRC_JOBS) --timeout 240 | tee $(FULL_DRC_DIR)/grenadier_two_stage.txt
 
 # Its own test: a layout with an M2 wire under the width rule fails it (exit 1), and passes once sign-off's list
-# shows that rule
+# shows that rule. Two M5 wires joined only by a pin shape must add no marker (pin shapes are metal).
 full-drc-selftest:
 	rm -rf $(FULL_DRC_DIR)/selftest
 	$(PYTHON_EXE) tests/cases/full_drc/make_case.py $(FULL_DRC_DIR)/selftest
