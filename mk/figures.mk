@@ -97,14 +97,30 @@ FULL_DRC_DIR := $(BUILD)/full_drc
 FULL_DRC_JOBS ?= 8
 .PHONY: full-drc two-stage-full-drc full-drc-selftest
 
-full-drc: $(BUILD)/grenadier/final/final.gds
+# Sign-off's drc with further seeds (its own command, each draw in a folder of its own) gives full_drc more of the
+# rules that stock blocks break: on release 1.0's top, GATE.S.1 lies only in windows over the stage block's rows,
+# which the full run's draw (seed 1) does not reach and seed 14 does (run r31)
+FULL_DRC_SEEDS_grenadier ?= 14 16 17
+FULL_DRC_SEEDS_grenadier_two_stage ?= 4
+DRC_DRAWS_DIR := $(BUILD)/drc_draws
+draws_of = $(foreach seed,$(FULL_DRC_SEEDS_$(1)),$(DRC_DRAWS_DIR)/$(1)_s$(seed)/drc/violations.txt)
+
+$(DRC_DRAWS_DIR)/grenadier_s%/drc/violations.txt: $(BUILD)/grenadier/final/final.gds
+	signoff run signoff/grenadier.toml --only drc --seed $* -j 3 --out $(DRC_DRAWS_DIR)/grenadier_s$*
+
+$(DRC_DRAWS_DIR)/grenadier_two_stage_s%/drc/violations.txt: $(FIGURES_TWO_DIR)/final/final.gds
+	signoff run signoff/grenadier_two_stage.toml --only drc --seed $* -j 3 --out $(DRC_DRAWS_DIR)/grenadier_two_stage_s$*
+
+full-drc: $(BUILD)/grenadier/final/final.gds $(call draws_of,grenadier)
 	@mkdir -p $(FULL_DRC_DIR)
 	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier/drc \
+	  $(dir $(call draws_of,grenadier)) \
 	  --work $(FULL_DRC_DIR)/grenadier --jobs $(FULL_DRC_JOBS) --timeout 240 | tee $(FULL_DRC_DIR)/grenadier.txt
 
-two-stage-full-drc: $(FIGURES_TWO_DIR)/final/final.gds
+two-stage-full-drc: $(FIGURES_TWO_DIR)/final/final.gds $(call draws_of,grenadier_two_stage)
 	@mkdir -p $(FULL_DRC_DIR)
 	set -o pipefail; scripts/full_drc --gds $< --signoff-drc $(BUILD)/signoff/grenadier_two_stage/drc \
+	  $(dir $(call draws_of,grenadier_two_stage)) \
 	  --work $(FULL_DRC_DIR)/grenadier_two_stage --jobs $(FULL_DRC_JOBS) --timeout 240 | tee $(FULL_DRC_DIR)/grenadier_two_stage.txt
 
 # Its own test: a layout with an M2 wire under the width rule fails it (exit 1), and passes once sign-off's list

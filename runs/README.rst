@@ -347,6 +347,17 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0, clean; full-die: GATE.S.1 beyond the draw (1.0), 119 of 392 windows (two-stage)
      - 1,656 / 2,388 (tops)
      - :doc:`r30_release_1_1`
+   * - r31
+     - both tops
+     - r30's layouts: ``scripts/full_drc`` on all windows of both tops, with further sign-off draws (seeds 14, 16,
+       17 at release 1.0's top, 4 at the two-stage top)
+     - 
+     - 
+     - 
+     - 
+     - full-die: passed on both tops (231 and 392 windows), no rule beyond the draws'
+     - 
+     - :doc:`r31_full_die_drc`
 
 RTL freeze
 ----------

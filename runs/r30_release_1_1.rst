@@ -104,7 +104,7 @@ the deck's blank rule name (M1.S.2's), which the script now reads; each window's
 Two-stage top: the run had checked 119 of 392 windows when this record was written (``--resume --partial`` counts the
 reports so far, prints ``FULL DRC NOT COMPLETE`` and exits 2), with no rule beyond the draw's among them and 111,425
 markers in the draw's rules. The rest of the die is not covered; the row ``drc_coverage`` of ``signoff/pending``
-stays open.
+stays open. (Run r31 completed both tops' runs on these layouts.)
 
 Each window took about 75 s of one core here, so a top of 392 windows needs about an hour on 8 cores;
 ``make full-drc`` and ``make two-stage-full-drc`` are therefore not part of ``make signoff``. The cut adds only the

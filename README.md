@@ -38,9 +38,12 @@ Things to know about these results:
   Fourteen further draws on run r23's rebuild of the same layout ([runs/r25_drc_draws.rst](runs/r25_drc_draws.rst))
   were all clean and bring the windows checked to 111 of 231 (48.1%). The draw ranks windows by the top's own signal
   wires and seldom reaches those over the stage block, so further draws add little (row `drc_coverage` of
-  `signoff/pending`, a `tool:` row). `scripts/full_drc` stands in: release run r30 ran the kit's deck on all 231
-  windows of its rebuild of this layout and found one rule beyond those of sign-off's draw: GATE.S.1 (the gate pitch, 44 markers), which sign-off lists among the rules that the kit's cells and their abutment break in stock blocks. The kit has no antenna rules, so `antenna`
-  is not applicable.
+  `signoff/pending`, a `tool:` row). `scripts/full_drc` stands in: it ran the kit's deck on all 231 windows of
+  release run r30's rebuild of this layout and passed (run r31,
+  [runs/r31_full_die_drc.rst](runs/r31_full_die_drc.rst)). Every marker lies in a rule that sign-off's draws of
+  the same layout list among those that stock blocks break. GATE.S.1 (the gate pitch, 44 markers in the stage
+  block's rows) is in that list only from the draw of seed 14, so `make full-drc` runs sign-off's drc with seeds 14, 16
+  and 17 first. The kit has no antenna rules, so `antenna` is not applicable.
 - The thinnest margins are hold at FF: +5.0 ps in shift mode at the top, from a lane FIFO register into the aligner,
   +6.7 ps in func at the top and +6.4 ps in the stage block. The constraints' 8 ps of hold uncertainty is already counted in them.
 - At the top, sign-off's setup slack is 0 in every mode and corner because the scan lockup latches borrow. On the
@@ -117,11 +120,12 @@ script and its make targets, and `signoff/pending`). `signoff run --release` the
   `grenadier_two_stage`: SIGNOFF PASS, 31 checks, both planted faults caught, its record (23 figures) within 2% of
   `runs/signoff.csv`, every figure as in run r29.
 
-`scripts/full_drc` then ran the kit's deck on every 10 um window of both tops (below), which sign-off's sampled
-`drc` does not reach. On release 1.0's top (all 231 windows; its last pass re-checked 212 of them in 46 minutes, 10 at a time) it fails on one rule
-beyond the draw's, GATE.S.1 (the gate pitch, 44 markers), which sign-off lists among the rules that the kit's cells
-and their abutment break in stock blocks. On the two-stage top it had checked 119 of 392 windows when this release
-was recorded, with no rule beyond the draw's among them; that run is not complete.
+`scripts/full_drc` then ran the kit's deck on every 10 um window of both tops, which sign-off's sampled `drc` does
+not reach. r30 completed release 1.0's top: it failed on one rule beyond the full run's draw, GATE.S.1 (the gate pitch, 44
+markers). Run r31 ([runs/r31_full_die_drc.rst](runs/r31_full_die_drc.rst)) finished the two-stage top on the same
+layouts (all 392 windows) and ran further sign-off draws. Both tops passed, with every marker in a rule that
+sign-off's draws of the same layout list among those that stock blocks break. The draw of seed 14 on release 1.0's
+top reaches GATE.S.1's window and lists the rule there.
 
 An earlier candidate, commit ba0b6bf (release run r28, [runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)), is
 superseded: its derivative missed flat timing's hold on two paths from `m_axis_tready` (-23.6 ps at FF), which run
@@ -131,7 +135,7 @@ Open at this release, each a row of `signoff/pending`: two of the derivative's o
 insertion over all levels, and utilization after routing), which sign-off does not judge and which make the
 derivative's half of `make signoff` exit 2; and the coverage of sign-off's DRC draws, a `tool:` row: the draw ranks
 windows by the top's own signal wires and seldom reaches those over the hardened blocks, so `scripts/full_drc`
-stands in for it. The figures that rest on abstract or typical-only SRAM and register-file views are estimates, as
+stands in for it (passed on both tops in run r31). The figures that rest on abstract or typical-only SRAM and register-file views are estimates, as
 in release 1.0.
 
 ## Two-stage derivative (signed off; figure targets open)
@@ -173,7 +177,7 @@ sign-off's netlists and parasitics of both levels.
 | Top: static drop per rail | 1.5% | 0.96% | top sign-off |
 | Top: power on the workload, both blocks | | 142.9 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
 | Router violations, DRC, LVS | clean | 0, clean on sign-off's 79 of 392 windows, clean (traced to cell pins) | top sign-off |
-| DRC on every window of the die | no rule beyond those that stock blocks break | not complete: 119 of 392 windows checked in run r30, no rule beyond sign-off's draw among them | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
+| DRC on every window of the die | no rule beyond those that stock blocks break | passed: all 392 windows, 411,886 markers, all in the 21 rules that sign-off's draws list as stock (run r31, on r30's layout) | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
 | Core skew over all levels | 80 ps | **209.0 ps (SS)**, 165.2 ps (FF) | `scripts/clock_skew`, open |
 | Core insertion | 350 ps | **415.2 ps at SS** | `scripts/clock_skew`, open |
 | Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.7 ps / 3.4 to 4.1 ps at SS | `scripts/strobe_spread` |
@@ -232,7 +236,7 @@ what a package manager can bring.
 | `make stage-signoff`, `make top-signoff TOP_STAGE_LEF=... TOP_STAGE_LIB=...` | one level to GDS and its sign-off run; the top's back end reads the stage's routed views from `build/grenadier_stage/views/`, as `make signoff` passes them |
 | `make square-views`, `make two-stage-cts`, `make two-stage-final`, `make two-stage-signoff`, `make two-stage-figures`, `make two-stage-scan-shift`, `make two-stage-xcheck`, `make two-stage-scan-in-cone`, `make handoff-two-stage` | the two-stage derivative's steps: the square stage to its views, the top's clock-tree trial (`CTS_TRIAL=1` on the tree step stops after `reports/cts_clock.txt`), the top to GDS (with a last hold round, `eco_hold`, after the two ECO rounds), its sign-off, figures, scan and reset checks, the check that the scan inputs reach SI inputs alone, and hand-off views |
 | `scripts/drc_windows --die W H FOLDER...` | lists the windows that sign-off's DRC drew in each run folder and their union |
-| `make full-drc`, `make two-stage-full-drc` | `scripts/full_drc` on a top's final GDS after its sign-off: the kit's deck flat on every 10 um window of the die (`FULL_DRC_JOBS`, 8 at a time; about 75 s of one core a window), failing on a rule that sign-off's drc of the same layout did not list; not part of `make signoff`, since it takes about an hour a top on 8 cores. `make full-drc-selftest` is its own test |
+| `make full-drc`, `make two-stage-full-drc` | `scripts/full_drc` on a top's final GDS after its sign-off: first sign-off's drc with further seeds (`FULL_DRC_SEEDS_grenadier`, `FULL_DRC_SEEDS_grenadier_two_stage`), then the kit's deck flat on every 10 um window of the die (`FULL_DRC_JOBS`, 8 at a time; about 75 s of one core a window), failing on a rule that none of sign-off's draws of the same layout listed; not part of `make signoff`, since it takes about an hour a top on 8 cores. `make full-drc-selftest` is its own test |
 | `make figures` | the project's own figures (`scripts/`): SLVT share, utilization, clock skew and insertion, strobe spread, idle ratio and flat timing |
 | `make layout-pictures` | the routed pictures in `runs/figures/` |
 | `python3 model/make_vectors.py` | writes the bench vectors |
