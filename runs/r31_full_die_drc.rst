@@ -45,6 +45,39 @@ the four draws of release 1.0's top cover 76 of 231 windows (32.9%), and the two
 (26.8%). Further seeds do not change the reason of the ``tool:`` row ``drc_coverage``: windows over the hardened
 blocks carry almost no top wires and are seldom drawn.
 
+Windows drawn on r30's layouts (seed 1 is the full sign-off run of r30, which takes no ``--seed``), from
+``scripts/drc_windows --die 204.12 103.14`` and ``--die 271.62 136.89``:
+
+Release 1.0 top (21 x 11 windows of 9.72 x 9.38 um); union 76 of 231:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Seed
+     - Windows (column,row from the south-west corner)
+   * - 1
+     - 0,0 0,1 0,2 0,3 0,4 0,5 0,7 0,8 0,9 0,10 2,2 2,9 2,10 3,0 3,1 3,2 3,6 3,9 4,0 4,9 4,10 5,10 6,0 6,3 6,8 6,10 7,0 7,10 8,0 8,10 9,5 9,10 10,9 10,10 11,0 11,10 13,10 14,10 15,10 16,10 17,1 17,10 20,3 20,6 20,7 20,9 20,10
+   * - 14
+     - 0,0 0,1 0,2 0,3 0,4 0,5 0,7 0,8 2,0 2,4 2,5 2,6 2,10 3,0 3,1 3,3 3,4 3,5 3,6 3,7 3,8 3,9 3,10 4,0 4,10 5,0 5,3 6,0 6,10 7,0 7,10 8,0 8,9 8,10 9,5 9,10 10,10 11,10 12,10 13,10 15,10 16,10 17,10 18,10 20,3 20,9 20,10
+   * - 16
+     - 0,1 0,3 0,4 0,5 0,7 0,8 0,10 1,0 1,10 2,1 2,2 2,3 2,5 2,10 3,0 3,1 3,3 3,5 3,6 3,8 3,9 3,10 4,0 5,0 5,10 6,0 6,10 7,0 8,10 10,10 11,0 12,0 12,5 12,6 12,10 13,10 14,10 15,0 15,10 16,10 17,9 17,10 19,10 20,3 20,5 20,7 20,10
+   * - 17
+     - 0,0 0,1 0,2 0,3 0,4 0,7 0,9 0,10 1,10 2,1 2,2 2,4 2,5 2,8 2,10 3,0 3,1 3,2 3,6 3,7 3,9 3,10 4,0 4,10 5,0 5,10 6,0 6,10 7,0 7,10 8,0 9,10 10,10 11,0 11,10 12,0 12,10 13,10 14,10 15,10 16,10 17,10 20,4 20,5 20,8 20,9 20,10
+
+Two-stage top (28 x 14 windows of 9.70 x 9.78 um); union 105 of 392:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Seed
+     - Windows (column,row from the south-west corner)
+   * - 1
+     - 0,1 0,2 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,11 1,1 2,0 2,1 2,2 2,7 2,8 2,9 2,10 2,11 2,12 2,13 3,0 3,1 3,2 3,4 3,6 3,7 3,9 3,11 3,12 3,13 4,0 4,9 4,13 5,13 6,3 6,8 6,9 6,13 7,13 8,13 9,5 9,13 10,5 10,9 10,13 12,13 13,0 13,13 14,13 15,5 15,7 15,8 15,9 15,10 15,11 15,12 15,13 16,13 17,1 17,13 18,13 19,0 19,13 20,3 20,11 20,13 21,13 22,10 23,13 25,1 26,0 26,3 27,0 27,1 27,2 27,3 27,4 27,7
+   * - 4
+     - 0,2 0,3 0,4 0,5 0,6 0,7 0,8 0,12 1,1 1,2 1,11 1,13 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,9 2,11 2,12 2,13 3,0 3,1 3,2 3,3 3,4 3,5 3,6 3,7 3,8 3,9 3,12 3,13 4,0 4,13 5,0 5,13 6,13 7,7 7,13 8,6 8,13 9,0 9,13 10,13 11,2 12,9 12,13 13,1 13,13 14,13 15,2 15,5 15,8 15,9 15,11 15,12 16,13 17,13 18,9 18,13 19,13 20,9 20,13 21,0 21,12 21,13 22,13 23,10 23,13 27,1 27,2 27,3 27,4 27,7 27,9
+
 Full-die DRC (``scripts/full_drc``)
 -----------------------------------
 
