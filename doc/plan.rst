@@ -585,9 +585,19 @@ channel beside the gate. Each buffer level costs 25 to 35 ps at SS, and the port
 the west strip's registers come out at about 340 to 390 ps, past the stage target, while those beside the gate
 come out near 270 ps (runs r20 and r22). The flow keeps the builder's trees, moves late leaves beside the gates onto
 the gate behind pads of their own, and pads every leaf that arrives more than a pad ahead of the target. Regional
-taps with repeater chains were tried (run r22) and came out later. On routed wires (run r24) the blocks'
-registers arrive at 294 to 344 ps at SS and the top's at 206 to 415 ps, so the derivative's core insertion and skew
-targets (350 ps and 80 ps) are open; ``signoff/pending`` and the README give the figures.
+taps with repeater chains, placed before the builder ran, were tried (run r22) and came out later. On routed wires
+(run r24) the blocks' registers arrived at 294 to 344 ps at SS and the top's at 206 to 415 ps.
+
+The builder roots the front tree in the channel between the blocks. Its path to the west strip ran down that
+channel, back up, and across the first block: about 400 um of wire and six buffer levels after the gate (r30). Since
+run r32 the flow keeps the builder's leaves but re-feeds those west, north and south of the first block
+(``flow/top/west_trunk.tcl``). Each of these regions gets a chain of BUFx16f repeaters from the front gate, one every
+70 um, then a tap and a BUFx12 sub-tap for each dozen leaves. Two more steps belong to the same change. The always-on
+loads of the trunk go behind one buffer before the padding target is read: the port net carried them, and the
+target had been read 29 ps late. The top's own registers below the stage gates (the channel registers) are padded
+like the other early leaves. On routed wires (r32) the blocks' registers arrive at 297 to 345 ps at SS and the top's
+at 279 to 351 ps, except one always-on register at 222 ps. Skew is 129.0 ps and insertion 351.0 ps against 80 ps
+and 350 ps, so both targets stay open; ``signoff/pending`` and the README give the figures.
 
 In shift every clock pin carries the scan clock, and the lane registers would launch into the core registers a
 whole core tree ahead. With one stage the flow gives those core inputs delay cells; with the derivative's later tree

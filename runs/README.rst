@@ -358,6 +358,18 @@ stage's placed database, so top-level figures that cross the block are estimates
      - full-die: passed on both tops (231 and 392 windows), no rule beyond the draws'
      - 
      - :doc:`r31_full_die_drc`
+   * - r32
+     - two-stage top
+     - tree step to GDS on r30's placement with region trunks from the front gate and the padding target read from
+       the unloaded trunk: SIGNOFF PASS, 30 checks; core skew 129.0 ps, insertion 351.0 ps at SS (r30: 209.0 and
+       415.2); utilization 55.92%
+     - 0
+     - 
+     - +7.4
+     - 
+     - 0, clean
+     - 2,287 (top)
+     - :doc:`r32_two_stage_region_trunks`
 
 RTL freeze
 ----------

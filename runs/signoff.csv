@@ -65,17 +65,17 @@ grenadier_two_stage,bench_idle_start_ns,112
 grenadier_two_stage,bench_latency_cycles,1180
 grenadier_two_stage,bench_steady_end_ns,10517
 grenadier_two_stage,bench_steady_start_ns,1186
-grenadier_two_stage,cell_area_um2,2388.22
+grenadier_two_stage,cell_area_um2,2287.24
 grenadier_two_stage,core_area_um2,36304.3
 grenadier_two_stage,die_area_um2,37182.1
 grenadier_two_stage,die_aspect,1.98422
 grenadier_two_stage,excepted_endpoints,198
 grenadier_two_stage,exceptions,9
-grenadier_two_stage,hold_slack_ns,0.002621
+grenadier_two_stage,hold_slack_ns,0.007401
 grenadier_two_stage,max_delays_ns,1.68889
 grenadier_two_stage,period_ns,0.88889
-grenadier_two_stage,power_mw,142.901
-grenadier_two_stage,setup_slack_ns,0.010026
+grenadier_two_stage,power_mw,142.632
+grenadier_two_stage,setup_slack_ns,0
 grenadier_two_stage,synth_cells,14554
 grenadier_two_stage,timed_endpoints,12030
-grenadier_two_stage,wire_length_um,110748
+grenadier_two_stage,wire_length_um,107411

@@ -313,6 +313,10 @@ foreach gate {front back} {
   }
 }
 
+if {[info exists west_trunk] && $west_trunk} {
+  source $::env(FLOW_DIR)/top/west_trunk.tcl
+}
+
 file mkdir $level_dir/$step
 write_db $level_dir/$step/tree.odb
 
@@ -439,6 +443,52 @@ proc trunk_nets {} {
     }
   }
   return $trunk
+}
+
+# Trunk loads isolated (setting isolate_trunk_loads)
+# The always-on loads hang on the trunk nets between the port and the root
+# gates. The padding below puts them behind chains, which unloads the trunk
+# and brings the gates' edges about 29 ps earlier (run r32), after the target
+# had been read with the trunk loaded. One buffer ahead of each trunk net's
+# always-on loads unloads it first, and the target is read again.
+if {[info exists isolate_trunk_loads] && $isolate_trunk_loads} {
+  set isolated 0
+  foreach net [trunk_nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend loads [clock_pin_of $iterm]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [lsearch -exact [trunk_nets] $output] >= 0} {
+          continue
+        }
+        lappend loads [get_pins [$inst getName]/A]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set driver [net_driver_inst $net]
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x y
+    } else {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    set iso [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $loads \
+      -location [list [microns $x] [expr {[microns $y] - 2.0}]] -buffer_name clkiso_$isolated -net_name clknet_iso_$isolated]]
+    [[$iso findITerm Y] getNet] setSigType CLOCK
+    puts "trunk net [$net getName]: [llength $loads] always-on loads behind [$iso getName]"
+    incr isolated
+  }
+  estimate_parasitics -placement
+  set target [stage_clock_target]
 }
 
 # Late leaves
@@ -651,7 +701,26 @@ foreach net $trunk {
 # moves a branch's mean, cannot close that.
 if {[info exists pad_early_leaves] && $pad_early_leaves} {
   set padded 0
-  foreach root [list [gate_net front] [gate_net back] [port_net core_clk]] {
+  set roots [list [gate_net front] [gate_net back] [port_net core_clk]]
+  # Setting pad_stage_gate_leaves: the top's own registers below each
+  # stage block's root gate (the channel registers between the blocks) sit
+  # a few buffers from the gate and came out near 206 ps on routed wires,
+  # against about 300 ps for the block's own registers (run r30).
+  if {[info exists pad_stage_gate_leaves] && $pad_stage_gate_leaves} {
+    foreach gate [instances_of ICG*] {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend roots $net
+          break
+        }
+      }
+    }
+  }
+  foreach root $roots {
     foreach entry [leaf_nets_below $root] {
       lassign $entry net driver
       set buffer [$driver getInst]
@@ -733,6 +802,23 @@ write_report cts_clock.txt [tree_report "clock arrivals, rising edge, placement 
 
 # A clock-tree trial (CTS_TRIAL=1) ends here, with the arrivals written
 if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL) eq "1"} {
+  # The target that the block's registers would meet now
+  stage_clock_target
+  set channel [open $level_dir/reports/cts_sinks.txt w]
+  foreach {label net} [list always_on [port_net core_clk] front [gate_net front] back [gate_net back] control [port_net ctrl_clk]] {
+    set pins [sinks_below $net]
+    set arrivals [dict get [clock_arrivals $pins] slow]
+    if {[llength $arrivals] != [llength $pins]} {
+      error "arrivals for [llength $arrivals] of [llength $pins] pins"
+    }
+    foreach pin $pins arrival $arrivals {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set driver [net_driver_inst [[$inst findITerm CLK] getNet]]
+      puts $channel [format "%s %s %.1f %.1f %.1f %s" $label [get_full_name $pin] [microns $x] [microns $y] $arrival [expr {$driver eq "" ? "-" : [$driver getName]}]]
+    }
+  }
+  close $channel
   exit
 }
 

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/top/corners.tcl
 
 # eco_mode, since the SDC sets a global variable named mode
 set eco_mode $::env(ECO_MODE)
+set ::eco_refix {}
 if {$eco_mode ni {func shift hold}} {
   error "unknown ECO_MODE $eco_mode"
 }
@@ -173,6 +174,14 @@ if {$eco_mode eq "func"} {
       append slew_lines [format "%-40s %6.1f ps, %s from %s to %s\n" [$net getName] $worst [$driver getName] \
         [[$driver getMaster] getName] [$bigger getName]]
       $driver swapMaster $bigger
+      # A fixed or firm root gate that grows is legalized with the other
+      # resized cells, and fixed again after: where a register abuts it, it
+      # would otherwise overlap that register (run r32)
+      set status [$driver getPlacementStatus]
+      if {$status eq "FIXED" || $status eq "FIRM"} {
+        $driver setPlacementStatus PLACED
+        lappend ::eco_refix [list $driver $status]
+      }
     }
     append report "clock nets over $eco_clock_slew_ps ps of slew at SS, drivers resized\n$slew_lines"
     puts $slew_lines
@@ -629,6 +638,10 @@ foreach inst [[block] getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach entry $::eco_refix {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 

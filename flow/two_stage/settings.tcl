@@ -30,6 +30,19 @@ set clock_taps 0
 # get pads of their own (flow/top/cts.tcl).
 set pad_early_leaves 1
 
+# Region trunks (flow/top/west_trunk.tcl, run r32): the front leaves west,
+# north and south of the first block hang on trees of their own, fed from
+# the front gate by repeater chains, instead of the builder's tree rooted in
+# the channel between the blocks. Before the padding target is read, the
+# always-on loads of the trunk go behind one buffer, so that the target
+# counts from the unloaded trunk (isolate_trunk_loads), and the top's own
+# registers below the stage gates are padded like the other early leaves
+# (pad_stage_gate_leaves).
+set west_trunk 1
+set west_regions {west north south}
+set isolate_trunk_loads 1
+set pad_stage_gate_leaves 1
+
 # The lane write sides are padded to the core target less this lag (ps), so
 # that in shift the lane registers do not launch far ahead of the core
 # registers (flow/top/cts.tcl).

@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), and the review findings with their
 fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
-**Release 1.1 (commit c4a88ca, run r30) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with two of the derivative's own figure targets open ([below](#release-11)).**
+**Release 1.1 (commit c4a88ca, run r30) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with two of the derivative's own figure targets open ([below](#release-11)). Since then (run r32) main's derivative flow re-feeds the top's clock tree from the front gate: the top is SIGNOFF PASS (30 checks), utilization is met, and core skew and insertion fell from 209.0 / 415.2 ps to 129.0 / 351.0 ps, still over 80 / 350 ps. No release run covers it yet.**
 
 **Status of release 1.0: both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
 `build/` (linked under `/var/cache`), on 8 threads. It rebuilt both levels from RTL to GDS, signed off each level,
@@ -149,18 +149,23 @@ grid, port registers and latency.
 
 ![Routed two-stage top, run r26: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
 
-**Status:** both levels are SIGNOFF PASS, in release run r30: `grenadier_stage_square` (28 checks) and
-`grenadier_two_stage` (31 checks). Flat timing over the top and both stage copies is met since run r29. The
-derivative's own figures miss two targets: core skew and insertion over all levels (finding D1, after three
-arrangements) and utilization after routing (56.2% against 52 to 56%). Each is a row of `signoff/pending`.
+**Status:** both levels are SIGNOFF PASS. In release run r30 (release 1.1): `grenadier_stage_square` (28 checks)
+and `grenadier_two_stage` (31 checks). On main's flow, run r32 rebuilt the top from the tree step on r30's placement,
+with the region trunks described in [doc/plan.rst](doc/plan.rst). Its first `signoff run` passed every check except
+`record`, whose figures had moved (smaller cell area and wire length). A second run with `--record`, which wrote
+this layout's row to `runs/signoff.csv`, gave SIGNOFF PASS with 30 checks. Flat timing over the top and both stage copies is met. The
+derivative's own figures miss one target: core skew and insertion over all levels (finding D1), at 129.0 ps and
+351.0 ps at SS, after four arrangements. It is a row of `signoff/pending`. Utilization after routing is now met
+(55.92%).
 
 ### Targets and results of the derivative
 
-Every figure comes from release run r30 ([runs/r30_release_1_1.rst](runs/r30_release_1_1.rst)), a clean build of
-commit 4337113; the top's layout is that of run r29 ([runs/r29_two_stage_input_hold.rst](runs/r29_two_stage_input_hold.rst)),
-r26's with six delay cells at input-port registers, and the square stage's that of run r24 (its flow has not
-changed since 3798038). Slack is from `signoff run`; skew, insertion and flat timing are the project's scripts on
-sign-off's netlists and parasitics of both levels.
+The figures come from run r32 ([runs/r32_two_stage_region_trunks.rst](runs/r32_two_stage_region_trunks.rst)),
+main's flow, on r30's placement of commit 4337113 and r30's square stage (whose flow has not changed since 3798038).
+Three rows give r30 (release 1.1) or r31 instead, as marked: the full-die DRC, the hand-off views and the idle
+ratio, which were not run again on r32's layout. Release 1.1's own figures are in
+[runs/r30_release_1_1.rst](runs/r30_release_1_1.rst). Slack is from `signoff run`. Skew, insertion and flat timing
+come from the project's scripts, on sign-off's netlists and parasitics of both levels.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -169,30 +174,33 @@ sign-off's netlists and parasitics of both levels.
 | Mutants caught, all / control | 85% / 70% | top 100% / 95% (one control survivor), square stage 96.7% / 100% (one survivor); listed in `tb/README.rst` | sign-off of each level |
 | D3: one more channel flop on one path into stage 2 | caught | caught by the bench (`tests/faults/channel_flop_one_path.patch`) | sign-off's `faults` at the top |
 | Square stage: setup / hold / drop | 0 ps / 0 ps / 0.5% | +14.2 ps (SS) / +0.7 ps (FF) / 0.33%; 61.6 mW on the workload (estimate at the register files) | square stage sign-off: SIGNOFF PASS, 28 checks |
-| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks (the record of `runs/signoff.csv` among them) | top sign-off |
-| Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels | top sign-off, `size` and `goals` |
-| Top: setup, func and shift, SS TT FF | 0 ps | +10.0 ps at SS in func | top sign-off |
-| Top: hold, func and shift | 0 ps | +2.6 ps (shift, FF); +8.1 ps in func at FF | top sign-off |
+| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, in the run that wrote `runs/signoff.csv` (`--record`, r32); the run before it failed only `record`, on the moved cell area and wire length | top sign-off |
+| Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels; top cells 2,287.2 um² | top sign-off, `size` and `goals` |
+| Top: setup, func and shift, SS TT FF | 0 ps | met: 0 at SS (the scan lockup latches borrow), +52.7 ps at TT, +33.5 ps at FF | top sign-off |
+| Top: hold, func and shift | 0 ps | +7.4 ps (shift, FF); +8.2 ps in func at FF | top sign-off |
 | Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | met at SS, TT and FF; the lanes' capture flops are listed as clocked apart for pin timing | top sign-off |
-| Top: static drop per rail | 1.5% | 0.96% | top sign-off |
-| Top: power on the workload, both blocks | | 142.9 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
+| Top: static drop per rail | 1.5% | 0.93% | top sign-off |
+| Top: power on the workload, both blocks | | 142.6 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
 | Router violations, DRC, LVS | clean | 0, clean on sign-off's 79 of 392 windows, clean (traced to cell pins) | top sign-off |
-| DRC on every window of the die | no rule beyond those that stock blocks break | passed: all 392 windows, 411,886 markers, all in the 21 rules that sign-off's draws list as stock (run r31, on r30's layout) | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
-| Core skew over all levels | 80 ps | **209.0 ps (SS)**, 165.2 ps (FF) | `scripts/clock_skew`, open |
-| Core insertion | 350 ps | **415.2 ps at SS** | `scripts/clock_skew`, open |
-| Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.7 ps / 3.4 to 4.1 ps at SS | `scripts/strobe_spread` |
-| SLVT share of cells | 25% | 0.28% (331 of 117,085) | `scripts/slvt_share` |
-| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, **56.2%** after routing | `scripts/utilization`, open |
-| Idle standard-cell power | 15% | 1.46% (1.046 mW parked after traffic over 71.9 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
-| Flat timing over the top and both stage copies | 0 ps | setup met (+5.8 ps at SS in func); hold +15.2 ps (func, SS), +0.7 ps (func, FF, inside stage 1, the square stage's own path), +35.8 ps (shift, SS), +12.1 ps (shift, FF) | `scripts/flat_timing` |
+| DRC on every window of the die | no rule beyond those that stock blocks break | r30's layout: passed, all 392 windows, 411,886 markers, all in the 21 rules that sign-off's draws list as stock (run r31); not run on r32's | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
+| Core skew over all levels | 80 ps | **129.0 ps (SS)**, 84.4 ps (FF); 71.6 ps at SS without one always-on register at 222.0 ps (r30: 209.0 ps) | `scripts/clock_skew`, open |
+| Core insertion | 350 ps | **351.0 ps at SS** (r30: 415.2 ps) | `scripts/clock_skew`, open |
+| Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.8 ps / 3.5 to 4.2 ps at SS | `scripts/strobe_spread` |
+| SLVT share of cells | 25% | 0.26% (298 of 115,830) | `scripts/slvt_share` |
+| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, 55.92% after routing (r30: 56.2%) | `scripts/utilization` |
+| Idle standard-cell power | 15% | r30: 1.46% (1.046 mW parked after traffic over 71.9 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
+| Flat timing over the top and both stage copies | 0 ps | setup met; hold +17.9 ps (func, SS), +0.7 ps (func, FF, inside stage 1, the square stage's own path), +35.4 ps (shift, SS), +12.0 ps (shift, FF) | `scripts/flat_timing` |
 | Scan inputs reach SI inputs alone (basis of their case analysis in func) | | passes: 16 of 16 | `make two-stage-scan-in-cone` |
 | Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, 1,036 to 1,037 flops at the top, 431 in the stage | `make two-stage-scan-shift` |
 | Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `make two-stage-xcheck` |
-| Hand-off views | | written; `scripts/liberty_check` passed (worst +1.01 ps on an arc of 478.4 ps at SS; output hold stated, not compared) | `make handoff-two-stage` |
+| Hand-off views | | r30's layout: written; `scripts/liberty_check` passed (worst +1.01 ps on an arc of 478.4 ps at SS; output hold stated, not compared); not run on r32's | `make handoff-two-stage` |
 
-The top's clock is where the derivative's figures stand. The front branch's registers in the west strip are reached
-across the first block and arrive up to 415 ps at SS on routed wires, while the blocks' registers arrive at 294 to
-344 ps; regional taps with repeater chains (run r22) came out later still. Sign-off's own checks pass on this tree:
+The top's clock is where the derivative's figures stand. In r30 the front branch's registers in the west strip were
+reached across the first block and arrived at up to 415 ps at SS on routed wires, while the blocks' registers
+arrived at 294 to 344 ps. Regional taps with repeater chains (run r22) came out later still. Run r32 re-feeds the
+builder's leaves around the first block from the front gate, and reads the padding target after unloading the
+trunk. The top's registers now arrive at 279 to 351 ps, except `u_chain_control.stage2_enable` at 222 ps, which
+hangs on an inner net of the always-on tree. Sign-off's own checks pass on this tree:
 they hold the registers on port paths near the mean, which the routed ECO arranges, not the whole tree. Flat
 timing counts the port budgets from the mean arrival over both levels, about 39 ps earlier at FF than over the top's
 own registers, which sign-off uses; run r26 missed hold there by 23.6 ps from `m_axis_tready`. Since run r29 the
