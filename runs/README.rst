@@ -370,6 +370,18 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0, clean
      - 2,287 (top)
      - :doc:`r32_two_stage_region_trunks`
+   * - r33
+     - two-stage top
+     - last hold round and final again from r32's ``eco_shift``, with a clock window (floor pads, ceiling
+       resizing): skew 57.3 ps and insertion 343.9 ps at SS (met), flat timing met; sign-off failed ``clocks`` on
+       one west-strip leaf's slew, 60.49 ps at TT on 3 pins; the window is left off
+     - 0
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`r33_two_stage_clock_window`
 
 RTL freeze
 ----------

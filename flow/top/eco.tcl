@@ -560,6 +560,128 @@ if {$eco_mode eq "func"} {
   # held at 1, so shift mode here would not see them (sign-off times them).
   # The scan inputs, timed in func in the flow, stand for their shift-mode
   # hold, which counts from a mean arrival about 8 ps earlier (run r24).
+  # Clock window over all levels (settings eco_clock_floor_ps and
+  # eco_clock_ceiling_ps, run r33)
+  # The blocks' own registers arrive at about 297 to 345 ps at SS. A core
+  # register of the top below the floor gets pads on its own clock pin (run
+  # r32: u_chain_control.stage2_enable, hung by the builder on an inner net
+  # of the always-on tree, at 222 ps), and the first pad above a register
+  # over the ceiling takes the next drive strength, up to three rounds (run
+  # r32: the output unit's late leaf, behind a chain of BUFx4 pads on 43 um
+  # of wire, at 351 ps). The hold repair below then mends what this moves.
+  if {[info exists eco_clock_floor_ps] && [info exists eco_clock_ceiling_ps]} {
+    set window_pins [concat [sinks_below [port_net core_clk]] [sinks_below [gate_net front]] \
+      [sinks_below [gate_net back]]]
+    foreach gate [instances_of ICG*] {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net ne "NULL" && [lsearch -exact [list [gate_net front] [gate_net back]] $net] < 0} {
+        lappend window_pins {*}[sinks_below $net]
+      }
+    }
+    set window_pins [lsort -unique $window_pins]
+    set window_lines ""
+    set floor_pads 0
+    set arrivals [dict get [clock_arrivals $window_pins] slow]
+    foreach pin $window_pins arrival $arrivals {
+      if {$arrival >= $eco_clock_floor_ps} {
+        continue
+      }
+      set before $arrival
+      set added 0
+      while {$arrival < $eco_clock_floor_ps && $added < 4} {
+        set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {microns $value}]
+        set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+          -location $location -buffer_name clkpad_floor_$floor_pads -net_name clknet_pad_floor_$floor_pads]]
+        [[$pad findITerm Y] getNet] setSigType CLOCK
+        incr floor_pads
+        incr added
+        set arrival [lindex [dict get [clock_arrivals [list $pin]] slow] 0]
+      }
+      append window_lines [format "%-64s %7.1f %7.1f  %d pads on its clock pin\n" [get_full_name $pin] $before $arrival $added]
+    }
+    for {set round 0} {$round < 3} {incr round} {
+      set arrivals [dict get [clock_arrivals $window_pins] slow]
+      set grown {}
+      foreach pin $window_pins arrival $arrivals {
+        if {$arrival <= $eco_clock_ceiling_ps} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+          set driver ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+          }
+          if {[string match clkpad_* [$driver getName]]} {
+            if {[lsearch -exact $grown [$driver getName]] < 0} {
+              set bigger [next_size $driver]
+              if {$bigger ne ""} {
+                append window_lines [format "%-64s %7.1f          %s from %s to %s\n" [get_full_name $pin] $arrival \
+                  [$driver getName] [[$driver getMaster] getName] [$bigger getName]]
+                $driver swapMaster $bigger
+                lappend grown [$driver getName]
+              }
+            }
+            break
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+      if {[llength $grown] == 0} {
+        break
+      }
+    }
+    # This round routes again the leaves that it pads, and the clock wires
+    # beside its delay cells: in run r33's first pass four pins of a BUFx10
+    # leaf in the west strip ended at 62.4 ps of slew at TT (sign-off's limit
+    # is 60). Clock buffers over eco_hold_clock_slew_ps at SS here take the
+    # next size.
+    if {[info exists eco_hold_clock_slew_ps]} {
+      foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+          continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+          if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+        }
+        if {$worst <= $eco_hold_clock_slew_ps} {
+          continue
+        }
+        set bigger [next_size $driver]
+        if {$bigger ne ""} {
+          append window_lines [format "%-64s %7.1f ps of slew, %s from %s to %s\n" [$net getName] $worst \
+            [$driver getName] [[$driver getMaster] getName] [$bigger getName]]
+          $driver swapMaster $bigger
+        }
+      }
+    }
+    set arrivals [dict get [clock_arrivals $window_pins] slow]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    append report [format "core registers of the top against the window %.1f to %.1f ps at SS, before and after\n" \
+      $eco_clock_floor_ps $eco_clock_ceiling_ps]
+    append report $window_lines
+    append report [format "now %.1f to %.1f ps over %d registers, %d floor pads\n" $low $high [llength $window_pins] $floor_pads]
+    puts $window_lines
+  }
+
   set delay_master HB4xp67_ASAP7_75t_R
   source $::env(FLOW_DIR)/top/lane_hold.tcl
   set link_margin [expr {[info exists eco_scan_link_margin_ps] ? $eco_scan_link_margin_ps : 12.0}]

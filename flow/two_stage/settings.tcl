@@ -43,6 +43,14 @@ set west_regions {west north south}
 set isolate_trunk_loads 1
 set pad_stage_gate_leaves 1
 
+# Last hold round (flow/top/eco.tcl): with eco_clock_floor_ps 290.0,
+# eco_clock_ceiling_ps 344.0 and eco_hold_clock_slew_ps 60.0, the top's
+# core registers are brought inside that window of arrival at SS before the
+# hold repair (the blocks' own registers arrive at about 297 to 345 ps).
+# Run r33 met the skew and insertion targets this way, but sign-off then
+# failed the clock slew on three pins of a west-strip leaf (60.5 ps at TT,
+# limit 60), so the round is left off until that leaf is mended.
+
 # The lane write sides are padded to the core target less this lag (ps), so
 # that in shift the lane registers do not launch far ahead of the core
 # registers (flow/top/cts.tcl).

@@ -200,7 +200,10 @@ reached across the first block and arrived at up to 415 ps at SS on routed wires
 arrived at 294 to 344 ps. Regional taps with repeater chains (run r22) came out later still. Run r32 re-feeds the
 builder's leaves around the first block from the front gate, and reads the padding target after unloading the
 trunk. The top's registers now arrive at 279 to 351 ps, except `u_chain_control.stage2_enable` at 222 ps, which
-hangs on an inner net of the always-on tree. Sign-off's own checks pass on this tree:
+hangs on an inner net of the always-on tree. Run r33 ([runs/r33_two_stage_clock_window.rst](runs/r33_two_stage_clock_window.rst))
+added a clock window to the last hold round: pads on early registers' clock pins and larger pads above late ones.
+That met skew and insertion (57.3 ps and 343.9 ps at SS) with flat timing met, but sign-off then failed the clock
+slew on one west-strip leaf, 60.49 ps at TT against 60, so the window is left off in main's settings. Sign-off's own checks pass on this tree:
 they hold the registers on port paths near the mean, which the routed ECO arranges, not the whole tree. Flat
 timing counts the port budgets from the mean arrival over both levels, about 39 ps earlier at FF than over the top's
 own registers, which sign-off uses; run r26 missed hold there by 23.6 ps from `m_axis_tready`. Since run r29 the
