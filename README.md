@@ -24,7 +24,7 @@ step passed. `signoff run --release` then ran at each level on that build.
   `--release`: SIGNOFF PASS, both planted faults caught.
 - `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
   antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
-- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open figure targets and
+- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open figure target (core skew and insertion) and
   the coverage of sign-off's DRC draws, a `tool:` row (see below), none of them a miss of release 1.0's checks.
 - The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
   them.
