@@ -5,7 +5,7 @@
 // performed in one cycle, and BVALID follows it. A read captures its address
 // as a one-hot select, and the next cycle loads RDATA. Counters and status
 // are core clock flops read straight over the timed 2:1 path, and a counter
-// clear acts in both core cycles of the control cycle that performs the write.
+// clear acts in both core cycles of the control cycle after the write.
 module axil_regs (
     input  wire        ctrl_clk,
     input  wire        ctrl_rst_n,
@@ -155,10 +155,21 @@ module axil_regs (
         end
     end
 
-    // counter clear, straight to the core clock counters
+    // counter clear
+    // The clear acts in the control cycle after the write, so that a read
+    // loaded at the end of the write's cycle still returns the old count.
     wire write_clear = write_fire & (write_address == ADDR_CLEAR) & write_strobe[0];
+    reg [5:0] clear_pending;
 
-    assign counter_clear = {6{write_clear}} & write_data[5:0];
+    always @(posedge ctrl_clk) begin
+        if (reset) begin
+            clear_pending <= 6'd0;
+        end else begin
+            clear_pending <= {6{write_clear}} & write_data[5:0];
+        end
+    end
+
+    assign counter_clear = clear_pending;
 
     // read address
     reg        read_held;

@@ -41,6 +41,7 @@ module front_end #(
     wire [2:0]  head_start;
     wire [11:0] head_data;
     wire [2:0]  head_pair_idle;
+    wire [2:0]  marker_seen;
 
     lane_receiver u_lane0 (
         .strobe(lane_strobe[0]),
@@ -57,7 +58,8 @@ module front_end #(
         .head_valid(head_valid[0]),
         .head_start(head_start[0]),
         .head_data(head_data[3:0]),
-        .head_pair_idle(head_pair_idle[0])
+        .head_pair_idle(head_pair_idle[0]),
+        .marker_seen(marker_seen[0])
     );
 
     lane_receiver u_lane1 (
@@ -75,7 +77,8 @@ module front_end #(
         .head_valid(head_valid[1]),
         .head_start(head_start[1]),
         .head_data(head_data[7:4]),
-        .head_pair_idle(head_pair_idle[1])
+        .head_pair_idle(head_pair_idle[1]),
+        .marker_seen(marker_seen[1])
     );
 
     lane_receiver u_lane2 (
@@ -93,7 +96,8 @@ module front_end #(
         .head_valid(head_valid[2]),
         .head_start(head_start[2]),
         .head_data(head_data[11:8]),
-        .head_pair_idle(head_pair_idle[2])
+        .head_pair_idle(head_pair_idle[2]),
+        .marker_seen(marker_seen[2])
     );
 
     assign lane_pending = |pending;
@@ -114,6 +118,7 @@ module front_end #(
         .head_start(head_start),
         .head_data(head_data),
         .head_pair_idle(head_pair_idle),
+        .marker_seen(marker_seen),
         .enable(cfg_enable),
         .room(room),
         .pop_one(pop_one),

@@ -131,9 +131,16 @@ module grenadier #(
         .GCLK (core_clk_stage1)
     );
 
+    // The output unit takes the reset from the synchronizer as well, since the
+    // registered core reset reaches it one edge late and TVALID must fall at
+    // the first core edge of a reset. Its gate passes that edge even while its
+    // own enable is still unknown after power-up.
+    wire back_reset = core_reset | ~core_rst_n_sync;
+    wire back_gate_enable = back_enable | ~core_rst_n_sync;
+
     clock_gate u_gate_back (
         .CLK  (core_clk),
-        .ENA  (back_enable),
+        .ENA  (back_gate_enable),
         .SE   (scan_en),
         .GCLK (core_clk_back)
     );
@@ -393,7 +400,7 @@ module grenadier #(
     // output stream
     output_stream u_output (
         .clk           (core_clk_back),
-        .reset         (core_reset),
+        .reset         (back_reset),
         .chain_run     (chain_run),
         .in_valid      (last_valid),
         .in_start      (last_start),

@@ -2,9 +2,12 @@
 
 // Block framing across the three lanes. In idle, nibbles without a marker
 // are drained (a whole pair at once when neither half is a marker), and a
-// block begins when all three heads show the marker. Inside a block a sample
-// is taken in every cycle where all three lanes have a nibble, until 256
-// samples are taken or the due cycle passes.
+// block begins when all three heads show the marker. The marker wait is timed
+// from the cycle each marker is seen anywhere in its lane FIFO, so nibbles
+// still queued ahead of it do not count, and a marker that waited too long is
+// dropped when it reaches the head. Inside a block a sample is taken in every
+// cycle where all three lanes have a nibble, until 256 samples are taken or
+// the due cycle passes.
 module lane_aligner (
     input  wire        clk,
     input  wire        reset,
@@ -12,6 +15,7 @@ module lane_aligner (
     input  wire [2:0]  head_start,
     input  wire [11:0] head_data,
     input  wire [2:0]  head_pair_idle,
+    input  wire [2:0]  marker_seen,
     input  wire        enable,
     input  wire        room,
     output wire [2:0]  pop_one,
@@ -41,6 +45,7 @@ module lane_aligner (
     reg [7:0] sample_count;
     reg [8:0] elapsed;
     reg [2:0] wait_count;
+    reg [2:0] discard;
     reg [3:0] next_index;
     reg [3:0] block_index;
 
@@ -49,15 +54,15 @@ module lane_aligner (
     wire [2:0] plain = head_valid & ~head_start;
     wire       all_valid = &head_valid;
     wire       all_marker = &marker;
-    wire       any_marker = |marker;
     wire       any_start = |head_start;
 
     // idle decisions
     wire       idle = ~block_active;
-    wire       block_begin = idle & all_marker;
-    wire       waiting = idle & ~all_marker & any_marker;
-    wire       misalign = waiting & (wait_count == WAIT_LIMIT);
-    wire [2:0] drain = (idle & ~all_marker) ? plain : 3'b000;
+    wire [2:0] counted = marker_seen & ~discard;
+    wire       partial = idle & (|counted) & ~(&counted);
+    wire       misalign = partial & (wait_count == WAIT_LIMIT);
+    wire       block_begin = idle & all_marker & ~(|discard);
+    wire [2:0] drain = idle ? plain : 3'b000;
     wire       accept_now = block_begin & enable & room;
     wire       drop_now = block_begin & enable & ~room;
 
@@ -70,7 +75,7 @@ module lane_aligner (
 
     // pops
     wire [2:0] pop_all = (block_begin | take) ? 3'b111 : 3'b000;
-    wire [2:0] pop_markers = misalign ? marker : 3'b000;
+    wire [2:0] pop_markers = marker & discard;
 
     assign pop_pair = drain & head_pair_idle;
     assign pop_one = (drain & ~head_pair_idle) | pop_markers | pop_all;
@@ -102,10 +107,21 @@ module lane_aligner (
 
     // marker wait
     always @(posedge clk) begin
-        if (reset | ~waiting | misalign) begin
+        if (reset | ~partial | misalign) begin
             wait_count <= 3'd0;
         end else begin
             wait_count <= wait_count + 3'd1;
+        end
+    end
+
+    // lanes whose marker timed out
+    wire [2:0] timed_out = misalign ? counted : 3'b000;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            discard <= 3'b000;
+        end else begin
+            discard <= (discard & ~pop_markers) | timed_out;
         end
     end
 

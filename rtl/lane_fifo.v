@@ -7,7 +7,9 @@ module lane_fifo (
     input  wire [9:0] write_data,
     output wire [3:0] write_pointer_gray,
     input  wire [2:0] read_address,
-    output wire [9:0] read_data
+    output wire [9:0] read_data,
+    output wire [7:0] rise_starts,
+    output wire [7:0] fall_starts
 );
 
     reg [9:0] entry [0:7];
@@ -36,6 +38,15 @@ module lane_fifo (
 
     assign write_pointer_gray = write_gray;
     assign read_data = entry[read_address];
+
+    // start bits of every entry
+    genvar index;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_starts
+            assign rise_starts[index] = entry[index][4];
+            assign fall_starts[index] = entry[index][9];
+        end
+    endgenerate
 
 endmodule
 

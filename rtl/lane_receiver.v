@@ -21,7 +21,8 @@ module lane_receiver (
     output wire       head_valid,
     output wire       head_start,
     output wire [3:0] head_data,
-    output wire       head_pair_idle
+    output wire       head_pair_idle,
+    output wire       marker_seen
 );
 
     // pin capture, one flop per edge
@@ -49,6 +50,8 @@ module lane_receiver (
     wire [3:0] write_gray;
     wire [2:0] read_address;
     wire [9:0] head_entry;
+    wire [7:0] rise_starts;
+    wire [7:0] fall_starts;
 
     lane_fifo u_fifo (
         .strobe(strobe),
@@ -56,7 +59,9 @@ module lane_receiver (
         .write_data({fall_sample, rise_sample}),
         .write_pointer_gray(write_gray),
         .read_address(read_address),
-        .read_data(head_entry)
+        .read_data(head_entry),
+        .rise_starts(rise_starts),
+        .fall_starts(fall_starts)
     );
 
     // synchronizers in the always-on group
@@ -139,6 +144,31 @@ module lane_receiver (
     assign head_start = read_phase ? head_entry[9] : head_entry[4];
     assign head_data = read_phase ? head_entry[8:5] : head_entry[3:0];
     assign head_pair_idle = ~read_phase & ~head_entry[9] & ~head_entry[4];
+
+    // markers in the readable entries
+    // A marker counts from the cycle its entry becomes readable, however many
+    // nibbles wait ahead of it. A marker in the fall nibble counts one cycle
+    // later, when it would reach an empty head, so both nibbles keep their bit
+    // time. Only entries behind the synchronized write pointer are looked at.
+    wire [7:0] from_read = 8'hFF << read_address;
+    wire [7:0] below_write = ~(8'hFF << write_pointer[2:0]);
+    wire       same_lap = read_pointer[3] == write_pointer[3];
+    wire [7:0] readable = same_lap ? (from_read & below_write) : (from_read | below_write);
+    wire [7:0] rise_taken = {7'd0, read_phase} << read_address;
+
+    wire rise_marker = |(readable & rise_starts & ~rise_taken);
+    wire fall_marker = |(readable & fall_starts);
+    reg  fall_marker_before;
+
+    always @(posedge clk_front) begin
+        if (core_reset) begin
+            fall_marker_before <= 1'b0;
+        end else begin
+            fall_marker_before <= fall_marker;
+        end
+    end
+
+    assign marker_seen = read_ready & (rise_marker | (fall_marker & fall_marker_before));
 
     assign ready = ready_on;
     assign pending = pending_on;

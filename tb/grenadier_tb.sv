@@ -177,7 +177,7 @@ module grenadier_tb;
   bit          ready_hold_low = 1'b0;
   int          ready_step = 0;
   bit          live = 1'b0;
-  int          core_reset_edges = 0;
+  int          core_reset_rises = 0;
   int          ctrl_reset_points = 0;
   bit          stream_stalled = 1'b0;
   logic [15:0] stalled_data = 16'h0;
@@ -715,6 +715,69 @@ module grenadier_tb;
       end
     endtask
 
+    // A read of a counter whose AR handshake completes on the ctrl edge of the AW and W handshakes of a clear of
+    // that counter returns the count before the clear
+    static task automatic read_against_clear(input int index);
+      logic [31:0] data;
+      int expected;
+      int step;
+      bit read_done;
+      bit write_done;
+      expected = (index == SENT) ? blocks_out - sent_base : expect_count[index];
+      axi_busy = 1'b1;
+      step = 0;
+      do begin
+        ctrl_point();
+        axi_last_cycle = cycle;
+        step++;
+        if (step > 1000)
+          fail("AXI4-Lite never ready for a read and a write together");
+      end while (!(s_axil_arready && s_axil_awready && s_axil_wready));
+      s_axil_araddr = REG_COUNTER + 8'(4 * index);
+      s_axil_arvalid = 1'b1;
+      s_axil_awaddr = REG_CLEAR;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = 32'(1) << index;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_rready = 1'b1;
+      s_axil_bready = 1'b1;
+      ctrl_point();
+      axi_last_cycle = cycle;
+      s_axil_arvalid = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      read_done = 1'b0;
+      write_done = 1'b0;
+      step = 0;
+      while (!(read_done && write_done)) begin
+        ctrl_point();
+        axi_last_cycle = cycle;
+        if (read_done)
+          s_axil_rready = 1'b0;
+        if (write_done)
+          s_axil_bready = 1'b0;
+        if (s_axil_rvalid && s_axil_rready) begin
+          data = s_axil_rdata;
+          read_done = 1'b1;
+        end
+        if (s_axil_bvalid && s_axil_bready)
+          write_done = 1'b1;
+        step++;
+        if (step > 1000)
+          fail("no response to a read and a clear together");
+      end
+      ctrl_point();
+      s_axil_rready = 1'b0;
+      s_axil_bready = 1'b0;
+      axi_busy = 1'b0;
+      if (data != (expected & 32'hFFFF))
+        fail($sformatf("%s read against its clear returns %0d, expected %0d", counter_name(index), data, expected));
+      expect_count[index] = 0;
+      if (index == SENT)
+        sent_base = blocks_out;
+    endtask
+
     static task automatic clear_counters(input logic [5:0] mask);
       write_reg(REG_CLEAR, {26'b0, mask});
       for (int i = 0; i < 6; i++)
@@ -1017,7 +1080,51 @@ module grenadier_tb;
       wait_slot(last_marker_slot + 300);
       set_enable(1'b1);
       put_spaced(10, GOOD, 288);
+      put_lane_pauses();
       finish_run(3'b111);
+    endtask
+
+    // Lane `lane` stops its strobe for `pause` bit times from sample `first` while the others run on and send idle
+    // samples after the block. The block is then late by the pause at the pins, so it stays good up to 8. A pause of 9
+    // misses the due cycle only when the acceptance is not delayed, so every lane runs at one phase here and the ring
+    // still holds the block ahead, which keeps the front clock running.
+    static task automatic put_paused(input int block, input int lane, input int pause, input int first);
+      int start;
+      put_block_ext(block, (pause <= 8) ? GOOD : BAD, 3'b111, -1, 0, 256);
+      start = last_marker_slot;
+      for (int i = 255; i >= first; i--) begin
+        slot_run[lane][start + i + pause] = 1'b1;
+        slot_word[lane][start + i + pause] = slot_word[lane][start + i];
+      end
+      for (int i = 0; i < pause; i++) begin
+        slot_run[lane][start + first + i] = 1'b0;
+        for (int other = 0; other < 3; other++)
+          if (other != lane)
+            write_idle(other, start + 256 + i);
+      end
+      cursor = start + 256 + pause;
+      last_block_end = cursor;
+    endtask
+
+    // Pauses of 5 to 12 bit times on one lane, each followed on that lane at once by the next block, whose markers
+    // are aligned at the pins although the other lanes queue the nibbles sent during the pause. Each lane takes every
+    // pause over three strobe phases, with the pause starting on either strobe edge.
+    static task automatic put_lane_pauses();
+      int block;
+      int phase;
+      block = 11;
+      for (int round = 0; round < 3; round++) begin
+        phase = (2 * round + 1) * period_ps / 6;
+        change_offsets(phase, phase, phase);
+        for (int pause = 5; pause <= 12; pause++) begin
+          put_paused(block, (pause + round) % 3, pause, 64 + 67 * round + pause % 2);
+          put_block(block + 1, GOOD);
+          put_idle(24);
+          block += 2;
+        end
+      end
+      wait_quiet();
+      check_counters();
     endtask
 
     // Release a reset half a cycle before an even core edge, so that this edge is the first one after it
@@ -1060,6 +1167,17 @@ module grenadier_tb;
       put_stop(count, lanes, 1'b0);
     endtask
 
+    // The core reset falls 100 ps after the core edge that completes transfer `index` of output block
+    // `block_number`, with TREADY high
+    static task automatic reset_after_transfer(input int block_number, input int index);
+      wait_output(block_number, index);
+      if (!m_axis_tvalid || !m_axis_tready)
+        fail("bench error: no transfer before the core reset");
+      @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1'b0;
+    endtask
+
     static task automatic core_reset_then_block(input int hold, input int lost_block);
       logic [31:0] data;
       int slot;
@@ -1088,10 +1206,10 @@ module grenadier_tb;
       int stop_start;
       start_traffic(2);
 
-      // In traffic, while block 3 leaves
+      // In traffic, 100 ps after the core edge of block 3's 50th transfer
       for (int k = 0; k < 6; k++)
         put_spaced(k, GOOD, 288);
-      wait_output(3, 100);
+      reset_after_transfer(3, 50);
       core_reset_then_block(20, 6);
       check_config(2);
       put_spaced(7, GOOD, 288);
@@ -1149,6 +1267,16 @@ module grenadier_tb;
       check_counters();
       put_spaced(21, GOOD, 288);
       put_spaced(22, GOOD, 288);
+      wait_quiet();
+
+      // A reset pulse across one core edge, while block 23 leaves
+      put_spaced(23, GOOD, 288);
+      reset_after_transfer(blocks_out, 50);
+      @(negedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_cycles(40);
+      put_spaced(24, GOOD, 288);
       finish_run(3'b111);
     endtask
 
@@ -1283,6 +1411,9 @@ module grenadier_tb;
       wait_quiet();
       check_counters();
 
+      read_against_clear(SENT);
+      check_counters();
+
       // Clears act on their own counters only
       clear_counters(6'b001010);
       check_counters();
@@ -1380,25 +1511,28 @@ module grenadier_tb;
 
   endclass
 
+  // Rising core edges inside the current core reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_reset_rises = core_reset_rises + 1;
+    else
+      core_reset_rises = 0;
+  end
+
   // Stream sink, scoreboard and protocol checks, half a cycle before each core edge
   always @(negedge core_clk) begin : monitor
     logic [15:0] expected;
     longint transfer_ps;
     int latency;
 
-    if (!core_rst_n)
-      core_reset_edges = core_reset_edges + 1;
-    else
-      core_reset_edges = 0;
-
-    // Three cycles into a core reset every block in flight is gone
-    if (core_reset_edges == 3) begin
+    // From the first core edge of a core reset every block in flight is gone
+    if (core_reset_rises == 1) begin
       live = 1'b1;
       steps::flush_expectations();
       stream_stalled = 1'b0;
     end
-    if (core_reset_edges >= 3 && m_axis_tvalid)
-      steps::fail("TVALID high during core reset");
+    if (core_reset_rises >= 1 && m_axis_tvalid)
+      steps::fail($sformatf("TVALID high after core edge %0d of a core reset", core_reset_rises));
 
     // Sink pattern
     ready_step = ready_step + 1;
@@ -1513,7 +1647,7 @@ module grenadier_tb;
     cycle = -1;
     failed = 1'b0;
     live = 1'b0;
-    core_reset_edges = 0;
+    core_reset_rises = 0;
     ctrl_reset_points = 0;
     stream_stalled = 1'b0;
     axi_busy = 1'b0;
