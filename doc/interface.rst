@@ -112,13 +112,15 @@ synchronizer on its own clock. ``ctrl_rst_n`` is the AXI4-Lite ARESETn.
    * - control reset
      - The configuration registers return to their reset values, which clears ``CTRL.ENABLE``, so no new block is
        accepted until software sets it again. Blocks already accepted finish with the configuration in their records.
-       Counters and status are unaffected. AWREADY, WREADY, ARREADY, BVALID and RVALID are 0 while the reset is
-       asserted and during the synchronizer's release.
+       Counters and status are unaffected. AWREADY, WREADY, ARREADY, BVALID and RVALID are 0 from the first rising
+       ``ctrl_clk`` edge of the reset until the synchronizer has released it. The control reset must be held across
+       at least one rising ``ctrl_clk`` edge.
 
-A transfer is accepted in the first cycle after a reset ends: an AXI4-Lite request in the first ``ctrl_clk`` cycle
-after the control synchronizer releases, and a block whose marker arrives in the first core cycle after the core reset
-synchronizer releases, provided its lanes are out of reset and ``CTRL.ENABLE`` is 1. A marker in the synchronizer's
-release cycles, a few core cycles after ``core_rst_n`` rises, is dropped.
+An AXI4-Lite request presented in the first ``ctrl_clk`` cycle after the control synchronizer releases is accepted.
+For the link, the core reset ends 16 core cycles after ``core_rst_n`` rises: a block whose marker reaches the pins then
+or later is accepted, provided its lanes are out of reset and ``CTRL.ENABLE`` is 1. An earlier marker may be dropped,
+and a dropped marker is not counted. Where some lanes' markers of one block are dropped and the others kept, the block
+counts in ``MISALIGN_ERRORS``.
 
 Lane link
 ---------
@@ -153,7 +155,12 @@ Block acceptance and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Between blocks the aligner discards every sample. When all three lanes show their marker it starts a block. The
-outcomes are:
+outcomes below and the configuration rules count from the cycle of acceptance. A block is accepted 4 to 7 core cycles
+after its latest lane's marker reaches the pins, or up to 5 cycles later after a block in which one lane paused,
+while the nibbles that the other lanes sent during the pause are drained. A register write acts one ``ctrl_clk``
+cycle after its last handshake (a counter clear one control cycle later, see Where requests meet). A block whose
+sample 255 reaches the pins no more than 8 core cycles after the time due (255 cycles after that marker) is good, and
+one 10 or more cycles late is bad. The outcomes are:
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +177,11 @@ outcomes are:
    * - marker on all lanes, ``CTRL.ENABLE`` = 0
      - block discarded
      - none
-   * - one lane's marker waits more than 4 core cycles for the others
-     - the waiting markers are discarded, no block starts
+   * - one lane's marker is seen in its FIFO more than 4 core cycles before the last lane's, so nibbles still queued
+       ahead of it do not count (at the pins, lanes up to 4 bit times apart are accepted and 5 or more are not)
+     - the markers that waited are discarded when they reach the head of their FIFO, and no block starts
      - ``MISALIGN_ERRORS``
-   * - marker inside a block (before its sample 256)
+   * - a marker on any lane inside a block (before its sample 256)
      - current block marked bad, the marker's sample is taken as data, no new block starts; the aligner waits for
        the next marker after the current block's 256 samples
      - ``FRAMING_ERRORS``, and ``BLOCKS_BAD`` for the block
@@ -182,9 +190,17 @@ outcomes are:
      - ``BLOCKS_BAD``
    * - block marked bad for any reason
      - dropped whole by the output, none of its samples leave
-     - counted once in ``BLOCKS_BAD``
+     - counted once in ``BLOCKS_BAD``, when the block is marked
 
-A block that is marked bad still occupies its 256 samples of the ring, so the blocks after it are unaffected.
+A block that is marked bad still occupies its 256 samples of the ring, so the blocks after it are unaffected. A
+dropped or discarded block still occupies the aligner for its 256 samples, and a marker inside it counts in
+``FRAMING_ERRORS``. If a strobe stops before its first rising edge after a block's marker, that lane's marker waits in
+the capture flops until the strobe runs again, and where the other markers wait more than 4 cycles for it the block is
+lost as misaligned.
+
+Each lane FIFO holds 16 nibbles. A strobe that pauses for 12 or more bit times inside a block while the other lanes
+run on overfills their FIFOs. That block is bad in any case, but a false ``FRAMING_ERRORS`` count can follow, and a
+next block in which a lane pauses again can leave with wrong samples. Pauses of up to 11 bit times are safe.
 
 Output stream
 -------------
@@ -200,8 +216,8 @@ wait in the ring, and once ten are held further blocks are dropped whole and cou
 
    * - Figure
      - Value
-   * - marker at the pins to the first transfer of the block
-     - 621 core cycles (bound 1,300)
+   * - latest lane's marker at the pins to the first transfer
+     - 620 to 622 core cycles with the strobe phase (1,179 to 1,181 with two stages), bound 1,300
    * - spacing between blocks at full rate
      - 256 core cycles
    * - transfers of a block
@@ -212,8 +228,9 @@ Registers
 
 The AXI4-Lite slave has 8-bit byte addresses and 32-bit data. It serves one write and one read at a time. AW and W may
 come in either order or together, and B follows when both have been taken. Byte strobes apply to the read-write
-registers. Every response is OKAY. Reads of unmapped addresses return 0, and writes to read-only or unmapped addresses
-are ignored.
+registers and to ``COUNTER_CLEAR``, whose bits are in byte 0. Address bits 1 and 0 are ignored. Reserved bits read 0,
+and writes to them are ignored. Every response is OKAY. Reads of unmapped addresses return 0, and writes to read-only
+or unmapped addresses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +254,7 @@ are ignored.
      - ``STATUS``
      - RO
      - 0
-     - [2:0] LANE_READY, [3] CHAIN_RUN, [7:4] RING_BLOCKS, [8] STAGE1_ACTIVE, [9] STAGE2_ACTIVE
+     - see below
    * - 0x0C
      - ``COUNTER_CLEAR``
      - WO
@@ -294,8 +311,34 @@ are ignored.
      - 0
      - [15:0]
 
-The counters are 16 bits wide and wrap. ``STATUS`` and the counters live on ``core_clk`` and are read over the timed
-2:1 path, so a read returns a value that the counter really held.
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [2:0]
+     - LANE_READY
+     - Bit N is 1 when lane N is out of reset, that is, its strobe has run since the last core reset. A strobe that
+       stops later leaves it set.
+   * - [3]
+     - CHAIN_RUN
+     - 0 while back-pressure has filled the output skid FIFO, 1 otherwise, idle included.
+   * - [7:4]
+     - RING_BLOCKS
+     - Blocks held in the replay ring, bad ones included, from acceptance until the last replay reader has read the
+       block. Under back-pressure that can come a few transfers before the block's TLAST.
+   * - [8]
+     - STAGE1_ACTIVE
+     - 1 from a block's entry into the stage until 829 chain cycles after the last entry (cycles with the chain
+       stopped do not count).
+   * - [9]
+     - STAGE2_ACTIVE
+     - As STAGE1_ACTIVE, for stage 2. It is 0 with one stage.
+
+Every field reads 0 during a core reset, and CHAIN_RUN until 16 core cycles after ``core_rst_n`` rises. The counters
+are 16 bits wide and wrap. ``STATUS`` and the counters live on ``core_clk`` and are read over the timed 2:1 path, so a
+read returns a value that the counter really held.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -306,9 +349,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - a counter clear and an event of that counter in the same core cycle
-     - the clear wins, and the event is not counted; a clear acts in both core cycles of the control cycle in which
-       the write is taken
-   * - a read of a counter and a clear of it in the same control cycle
+     - the clear wins, and the event is not counted. The write to ``COUNTER_CLEAR`` is taken in the control cycle
+       after its last handshake, as every write, and the clear acts in both core cycles of the next control cycle,
+       the one that starts at the ``ctrl_clk`` edge where BVALID rises.
+   * - a read of a counter and a clear of it in the same control cycle (the read's AR handshake on the edge of the
+       write's last handshake)
      - the read returns the value before the clear
    * - a configuration write and a block acceptance in the same core cycle
      - the record takes the value before the write; the next block takes the new value

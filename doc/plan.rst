@@ -338,8 +338,9 @@ Latency
    * - total
      - 621
 
-The bench's workload run measures the same 621 cycles. The specification's bound is 1,300 cycles. A second stage
-would add 557 cycles and two channel flops, 1,180 in all, which still fits.
+The bench's workload run measures the same 621 cycles, and with the strobe phase the figure runs from 620 to 622
+(the interface gives it from the latest lane's marker). The specification's bound is 1,300 cycles. A second stage
+would add 557 cycles and two channel flops, 1,179 to 1,181 in all, which still fits.
 
 Reader A starts 22 cycles after acceptance rather than 16. A sample that is 8 cycles late (the due margin) still
 reaches the ring and then reader A's buffer within 12 more cycles: four more samples fill its word, and the word
@@ -568,9 +569,9 @@ review): the bench compares every kept sample of stage 2's output bit for bit, a
 Latency
 ~~~~~~~
 
-The second stage adds its 557 cycles and the two channel flops to release 1.0's 621 cycles: 1,180 cycles from the
-marker at the pins to the first kept sample, which the bench measures in its workload run, against the bound of
-1,300. A block is taken every 256 cycles, as with one stage.
+The second stage adds its 557 cycles and the two channel flops to release 1.0's latency: 1,179 to 1,181 core cycles
+with the strobe phase from the latest lane's marker at the pins to the first transfer (the workload run measures
+1,180), against the bound of 1,300. A block is taken every 256 cycles, as with one stage.
 
 Clock trunk
 ~~~~~~~~~~~
