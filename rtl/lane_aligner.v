@@ -60,8 +60,8 @@ module lane_aligner (
     wire       idle = ~block_active;
     wire [2:0] counted = marker_seen & ~discard;
     wire       partial = idle & (|counted) & ~(&counted);
-    wire       misalign = partial & (wait_count == WAIT_LIMIT);
     wire       block_begin = idle & all_marker & ~(|discard);
+    wire       misalign = partial & (wait_count == WAIT_LIMIT) & ~block_begin;
     wire [2:0] drain = idle ? plain : 3'b000;
     wire       accept_now = block_begin & enable & room;
     wire       drop_now = block_begin & enable & ~room;
@@ -115,13 +115,15 @@ module lane_aligner (
     end
 
     // lanes whose marker timed out
+    // A mark also goes once its lane shows no marker, so that a marker lost
+    // to a FIFO overrun cannot hold off every later block.
     wire [2:0] timed_out = misalign ? counted : 3'b000;
 
     always @(posedge clk) begin
         if (reset) begin
             discard <= 3'b000;
         end else begin
-            discard <= (discard & ~pop_markers) | timed_out;
+            discard <= (discard & marker_seen & ~pop_markers) | timed_out;
         end
     end
 
