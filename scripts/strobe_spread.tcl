@@ -1,5 +1,20 @@
-# Strobe and data arrivals from the lane pins at each lane's capture flops, one corner
+# Strobe arrival at every register of each lane's strobe tree, and strobe and data arrivals from the lane pins at
+# its capture flops, one corner
 source [file dirname [info script]]/flat_design.tcl
+
+# Pin transition on which a register's clock pin acts
+proc active_transition {pin} {
+  foreach roles {{"Reg Clk to Q" "Latch En to Q"} {setup}} {
+    foreach edge [get_timing_edges -from $pin] {
+      if {[$edge role] in $roles} {
+        foreach arc [$edge timing_arcs] {
+          return [$arc from_edge_name]
+        }
+      }
+    }
+  }
+  error "no clock arc at [get_full_name $pin]"
+}
 
 if {[catch {
   load_flat_design
@@ -29,6 +44,23 @@ if {[catch {
     }
     dict for {flop delay} $data {
       puts [format "RESULT flop %d %s %.2f %.2f" $lane $flop [dict get $strobe $flop] $delay]
+    }
+
+    # Every sink of the tree
+    # A register acts on the strobe's rising or falling edge at the pin, after the inverters on its way, so its
+    # insertion counts from that edge.
+    set clock [get_clocks lane${lane}_strobe]
+    lassign [$clock waveform] rise fall
+    set sinks 0
+    foreach {edge time} [list rise $rise fall $fall] {
+      foreach pin [all_registers -${edge}_clock lane${lane}_strobe -clock_pins] {
+        set insertion [expr {[late_arrival $pin [active_transition $pin]] - $time * 1e12}]
+        puts [format "RESULT sink %d %s %.2f" $lane [get_full_name $pin] $insertion]
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      error "no register on lane${lane}_strobe"
     }
   }
 } message]} {

@@ -159,6 +159,14 @@ release = true
 needs = ["build/grenadier/final/final.odb"]
 
 [[fault]]
+name = "strobe_register_late"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/strobe_register_late.tcl"
+command = "scripts/strobe_spread --top build/grenadier/final/final.odb"
+says = "lane 1 insertion"
+release = true
+needs = ["build/grenadier/final/final.odb"]
+
+[[fault]]
 name = "clock_buffer_moved"
 build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/clock_buffer_moved.tcl"
 command = "scripts/clock_skew --top build/grenadier/final/final.odb --stage build/grenadier_stage/final/final.odb"
