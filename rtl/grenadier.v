@@ -131,11 +131,8 @@ module grenadier #(
         .GCLK (core_clk_stage1)
     );
 
-    // The output unit takes the reset from the synchronizer as well, since the
-    // registered core reset reaches it one edge late and TVALID must fall at
-    // the first core edge of a reset. Its gate passes that edge even while its
-    // own enable is still unknown after power-up.
-    wire back_reset = core_reset | ~core_rst_n_sync;
+    // The back gate passes the first core edge of a reset even while its own
+    // enable is still unknown after power-up, so that TVALID falls there.
     wire back_gate_enable = back_enable | ~core_rst_n_sync;
 
     clock_gate u_gate_back (
@@ -400,7 +397,8 @@ module grenadier #(
     // output stream
     output_stream u_output (
         .clk           (core_clk_back),
-        .reset         (back_reset),
+        .reset         (core_reset),
+        .stream_reset  (~core_rst_n_sync),
         .chain_run     (chain_run),
         .in_valid      (last_valid),
         .in_start      (last_start),

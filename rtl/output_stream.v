@@ -9,6 +9,7 @@
 module output_stream (
     input  wire        clk,
     input  wire        reset,
+    input  wire        stream_reset,
     input  wire        chain_run,
     input  wire        in_valid,
     input  wire        in_start,
@@ -99,10 +100,13 @@ module output_stream (
     end
 
     // stream output register
+    // It also takes the reset straight from the synchronizer, since the
+    // registered core reset arrives one edge late and TVALID must fall at the
+    // first core edge of a reset.
     wire [16:0] head = fifo_word[read_pointer];
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset | stream_reset) begin
             m_axis_tvalid <= 1'b0;
             m_axis_tlast <= 1'b0;
             m_axis_tdata <= 16'd0;

@@ -151,6 +151,7 @@ module stream_tb;
     output_stream dut (
         .clk           (clk_back),
         .reset         (core_reset),
+        .stream_reset  (~core_rst_n_sync),
         .chain_run     (chain_run),
         .in_valid      (stage_valid),
         .in_start      (stage_start),
