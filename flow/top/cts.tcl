@@ -151,6 +151,42 @@ foreach net [[block] getNets] {
 puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 
+# Clock wire repeaters after the leaves moved
+# The builder repairs its long clock wires before the leaves above move to
+# their registers, so a repeater can stay where the leaves were (one at the
+# south edge fed leaves on the north edge, 450 ps of slew once routed). Where
+# the settings ask, its repeaters come out and the wires are repaired again.
+if {[info exists clock_wire_repair_after_leaves] && $clock_wire_repair_after_leaves} {
+  set repeaters {}
+  foreach inst [[block] getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match wire* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend repeaters $inst
+    }
+  }
+  foreach inst $repeaters {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+  }
+  puts "clock wire repeaters removed: [llength $repeaters]"
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement
+}
+
 # Latency balancing undone
 # The builder balances the gated branches by depth and puts a chain of delay
 # buffers ahead of the stage's root gate, whose branch it sees empty. The

@@ -30,6 +30,12 @@ set clock_taps 0
 # get pads of their own (flow/top/cts.tcl).
 set pad_early_leaves 1
 
+# The builder's clock wire repeaters come out once the leaves have moved to
+# their registers, and the wires are repaired again (flow/top/cts.tcl). On
+# the placement of run r34 one of them stayed at the south edge feeding
+# always-on leaves on the north edge.
+set clock_wire_repair_after_leaves 1
+
 # Region trunks (flow/top/west_trunk.tcl, run r32): the front leaves west,
 # north and south of the first block hang on trees of their own, fed from
 # the front gate by repeater chains, instead of the builder's tree rooted in
