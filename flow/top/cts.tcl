@@ -151,6 +151,61 @@ foreach net [[block] getNets] {
 puts "leaf buffers moved to their registers: $moved"
 detailed_placement
 
+# Inner buffers out of the way
+# The builder legalizes its upper buffers off the stage block, and one came
+# out 40 um west of its driver and 120 um from the leaves it fed (the chain
+# control's, 66.6 ps of slew at TT once routed). Where the settings ask, a
+# buffer that drives only buffers, and stands more than 40 um off the way
+# from its driver to the centre of its loads, moves to that centre.
+if {[info exists clock_inner_buffers_follow] && $clock_inner_buffers_follow} {
+  set moved 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set only_buffers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set only_buffers 0
+        }
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !$only_buffers || [llength $loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [net_driver_inst [[$driver findITerm A] getNet]]
+    if {$parent eq ""} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      incr x [lindex [$load getLocation] 0]
+      incr y [lindex [$load getLocation] 1]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    lassign [$parent getLocation] parent_x parent_y
+    lassign [$driver getLocation] driver_x driver_y
+    set via [expr {abs($driver_x - $parent_x) + abs($driver_y - $parent_y) + abs($x - $driver_x) + abs($y - $driver_y)}]
+    set direct [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+    if {$via - $direct > 40000} {
+      puts [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um out of the way" [$driver getName] \
+        [microns $driver_x] [microns $driver_y] [microns $x] [microns $y] [microns [expr {$via - $direct}]]]
+      $driver setLocation $x $y
+      incr moved
+    }
+  }
+  puts "inner clock buffers moved: $moved"
+  detailed_placement
+}
+
 # Clock wire repeaters after the leaves moved
 # The builder repairs its long clock wires before the leaves above move to
 # their registers, so a repeater can stay where the leaves were (one at the

@@ -785,10 +785,49 @@ append report "nets routed again: $rerouted\n"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/eco_${eco_mode}_drc.rpt \
-  -droute_end_iter 40 \
-  -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231). That net loses its wires too, and the route
+# runs again, up to three times. Where the log does not yet name the pin,
+# every net loses its wires and keeps its guides.
+set log_path $level_dir/$step/$step.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file readable $log_path]} {
+    error $message
+  }
+  set channel [open $log_path]
+  set text [read $channel]
+  close $channel
+  set cleared 0
+  foreach {all pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin_name]
+    set inst [[block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    foreach net [[block] getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  append report "detailed route stopped on a pin without access point, $cleared nets cleared, attempt [expr {$attempt + 1}]\n"
+}
 append report "router violations after the ECO [detailed_route_num_drvs]\n"
 write_report eco_$eco_mode.txt $report
 

@@ -135,8 +135,16 @@ proc lane_only_nets {} {
 
 # The last input pin on the worst hold path into a D input whose net only
 # lane registers drive: the lane side of the gate where the lane data meet
-# core signals, or the D input itself.
+# core signals, or the D input itself. Inputs that match lane_hold_at_d take
+# their cells at D.
 proc lane_side_pin {pin lane_only} {
+  if {[info exists ::lane_hold_at_d]} {
+    foreach pattern $::lane_hold_at_d {
+      if {[string match $pattern [get_full_name $pin]]} {
+        return $pin
+      }
+    }
+  }
   set ends [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     return $pin

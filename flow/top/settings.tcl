@@ -70,3 +70,18 @@ set place_density 0.60
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set reset_sync_patterns {*u_core_reset_sync.* *u_ctrl_reset_sync.* *.u_reset_sync.*}
+
+# clock tree
+# The builder repairs its long clock wires before the tree step moves the
+# leaves to their registers, so its repeaters come out then and the wires
+# are repaired again (flow/top/cts.tcl).
+set clock_wire_repair_after_leaves 1
+set clock_inner_buffers_follow 1
+
+# shift-mode hold (flow/top/lane_hold.tcl)
+# The aligner's discard marks and the lane receivers' fall-marker flops sit a
+# few gates from the FIFO's start bits. Delay cells on the lane side of
+# their cones also sat on the one-period paths from the same start bits
+# through the read mux into the read pointers, which then missed setup in
+# func by up to 131 ps (run r34, first release top), so they take theirs at D.
+set lane_hold_at_d {*u_aligner.discard*/D *fall_marker_before*/D}

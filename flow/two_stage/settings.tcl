@@ -31,10 +31,13 @@ set clock_taps 0
 set pad_early_leaves 1
 
 # The builder's clock wire repeaters come out once the leaves have moved to
-# their registers, and the wires are repaired again (flow/top/cts.tcl). On
-# the placement of run r34 one of them stayed at the south edge feeding
-# always-on leaves on the north edge.
-set clock_wire_repair_after_leaves 1
+# their registers (top settings). On the placement of run r34 one of them
+# had stayed at the south edge feeding always-on leaves on the north edge.
+# Run r34 built the derivative's tree without moving the builder's inner
+# buffers. With the write sides padded the lane hold deficits are small, and
+# every delay cell goes on the lane side as before.
+set clock_inner_buffers_follow 0
+set lane_hold_at_d {}
 
 # Region trunks (flow/top/west_trunk.tcl, run r32): the front leaves west,
 # north and south of the first block hang on trees of their own, fed from
