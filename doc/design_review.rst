@@ -187,7 +187,8 @@ before it was built. Each row names what covers the case so far, and what does n
      - open. ``scripts/clock_skew`` on the signed-off top of run r26: both blocks' registers within 2.7 ps of
        each other (stage 1 at a mean of 308.1 ps, stage 2 at 305.4 ps), but the west strip's registers reach
        415.2 ps at SS and the skew over all levels is 209.0 ps (r24 and release run r30 alike). Regional taps (run
-       r22) came out later.
+       r22) came out later. Region trunks from the front gate (r32) and, on the repaired RTL, re-made clock wire
+       repeaters (r34) brought skew to 74.9 ps, within 80 ps, and insertion to 350.7 ps at SS, 0.7 ps over.
        The top's own sign-off passes (r26): its clock-port checks hold every core port register within 44.4 ps of
        the mean at every corner
    * - D2

@@ -401,15 +401,18 @@ Clock budgets
      - across every core register of both levels
    * - strobe insertion
      - 150 ps
-     - one buffer level to a cluster of ten capture flops beside the lane's pins
+     - over every register of the strobe's tree: one buffer level to a cluster of ten capture flops beside the
+       lane's pins, and a short tree to the FIFO's write side
    * - strobe-to-data spread
      - 25 ps
      - capture flops placed as a cluster, data pins within the strobe's group
 
 The top's trees are built by the tree builder and then reshaped. Registers that the builder leaves on its trunk nets
-move to a leaf, the leaves beside the root gates hang straight on their gate behind pads of their own (the builder's
-trunk reaches them out west and back, 30 to 40 ps late), and any clock buffer whose loads see more than 72 ps of
-slew at SS takes the next size up. Each root branch is then padded at its gate to the stage block's latency. The
+move to a leaf, and each leaf buffer moves to its registers. An upper buffer that the builder legalized far off the
+way from its driver to its loads moves to the centre of its loads, and the builder's clock wire repeaters are made
+again on the final positions. The leaves beside the root gates hang straight on their gate behind pads of their own
+(the builder's trunk reaches them out west and back, 30 to 40 ps late), and any clock buffer whose loads see more
+than 72 ps of slew at SS takes the next size up. Each root branch is then padded at its gate to the stage block's latency. The
 placement estimate puts clock wires on M5, and the long trunk to the output unit routes higher, so after routing the
 ECO measures each branch again on extracted wires and pads the early ones at their gates.
 
@@ -596,9 +599,10 @@ run r32 the flow keeps the builder's leaves but re-feeds those west, north and s
 70 um, then a tap and a BUFx12 sub-tap for each dozen leaves. Two more steps belong to the same change. The always-on
 loads of the trunk go behind one buffer before the padding target is read: the port net carried them, and the
 target had been read 29 ps late. The top's own registers below the stage gates (the channel registers) are padded
-like the other early leaves. On routed wires (r32) the blocks' registers arrive at 297 to 345 ps at SS and the top's
-at 279 to 351 ps, except one always-on register at 222 ps. Skew is 129.0 ps and insertion 351.0 ps against 80 ps
-and 350 ps, so both targets stay open; ``signoff/pending`` and the README give the figures.
+like the other early leaves, and the builder's clock wire repeaters are made again once the leaves have moved. On
+routed wires (run r34) the blocks' registers arrive at 295 to 344 ps at SS and the top's at 276 to 351 ps. Skew is
+74.9 ps, within 80 ps, and insertion 350.7 ps against 350 ps, which stays open; ``signoff/pending`` and the README
+give the figures.
 
 In shift every clock pin carries the scan clock, and the lane registers would launch into the core registers a
 whole core tree ahead. With one stage the flow gives those core inputs delay cells; with the derivative's later tree

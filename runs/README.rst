@@ -382,13 +382,51 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0
      - 
      - :doc:`r33_two_stage_clock_window`
+   * - r34
+     - both stage levels
+     - rebuilt from synthesis on an empty ``build/`` (inputs as in r30) and signed off on the repaired RTL:
+       SIGNOFF PASS, 29 and 28 checks, every recorded figure as in r30 (figures here: ``grenadier_stage``; the
+       square stage +14.2 and +0.7)
+     - +14.1
+     - 
+     - +6.4
+     - 
+     - 0, clean
+     - 7,057
+     - :doc:`r34_rtl_repairs_layouts`
+   * - r34
+     - top, release 1.0's arrangement
+     - repaired RTL from synthesis to GDS; tree step with upper clock buffers moved off their detours, shift-hold
+       cells at D for the aligner's discard marks and fall-marker flops, ECO route retried after DRT-1231:
+       SIGNOFF PASS; core skew 73.6 ps, insertion 331.3 ps, strobe insertion at most 105.4 ps at SS
+     - 0
+     - 
+     - +1.4
+     - 
+     - 0, clean
+     - 1,686 (top)
+     - :doc:`r34_rtl_repairs_layouts`
+   * - r34
+     - two-stage top
+     - repaired RTL from synthesis to GDS; the builder's clock wire repeaters re-made after the leaves move:
+       SIGNOFF PASS, 31 checks; core skew 74.9 ps (met), insertion 350.7 ps at SS; strobe insertion 315.2 to
+       333.4 ps over the whole trees; utilization 55.99%
+     - +4.6
+     - 
+     - +8.5
+     - 
+     - 0, clean
+     - 2,314 (top)
+     - :doc:`r34_rtl_repairs_layouts`
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 14b1228, the last commit that changed ``rtl/``; the freeze was declared with run r10.
-From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in
-its run record. Coverage runs in CI from the freeze on. The outline at freeze:
+The RTL was frozen at commit 14b1228; the freeze was declared with run r10. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and in its run record. Run r34 changed the
+top's units for three faults seen at the ports (the output stream, the register block, the lane receivers and the
+aligner), each with a bench case that fails before the change; its record gives them, and both tops were laid out
+again from synthesis. Coverage runs in CI from the freeze on. The outline at freeze:
 
 .. list-table::
    :header-rows: 1

@@ -6,20 +6,20 @@ grenadier,bench_idle_start_ns,112
 grenadier,bench_latency_cycles,621
 grenadier,bench_steady_end_ns,10020
 grenadier,bench_steady_start_ns,689
-grenadier,cell_area_um2,1655.88
+grenadier,cell_area_um2,1686.37
 grenadier,core_area_um2,20393.9
 grenadier,die_area_um2,21052.9
 grenadier,die_aspect,1.97906
-grenadier,excepted_endpoints,200
+grenadier,excepted_endpoints,212
 grenadier,exceptions,8
-grenadier,hold_slack_ns,0.005011
+grenadier,hold_slack_ns,0.00142
 grenadier,max_delays_ns,1.68889
 grenadier,period_ns,0.88889
-grenadier,power_mw,79.2922
+grenadier,power_mw,79.5145
 grenadier,setup_slack_ns,0
-grenadier,synth_cells,10357
-grenadier,timed_endpoints,8660
-grenadier,wire_length_um,77828.9
+grenadier,synth_cells,10578
+grenadier,timed_endpoints,8708
+grenadier,wire_length_um,82707.5
 grenadier_stage,bench_cycles,11859
 grenadier_stage,bench_cycles_per_block,256
 grenadier_stage,bench_idle_end_ns,2779
@@ -65,17 +65,17 @@ grenadier_two_stage,bench_idle_start_ns,112
 grenadier_two_stage,bench_latency_cycles,1180
 grenadier_two_stage,bench_steady_end_ns,10517
 grenadier_two_stage,bench_steady_start_ns,1186
-grenadier_two_stage,cell_area_um2,2287.24
+grenadier_two_stage,cell_area_um2,2313.79
 grenadier_two_stage,core_area_um2,36304.3
 grenadier_two_stage,die_area_um2,37182.1
 grenadier_two_stage,die_aspect,1.98422
-grenadier_two_stage,excepted_endpoints,198
+grenadier_two_stage,excepted_endpoints,212
 grenadier_two_stage,exceptions,9
-grenadier_two_stage,hold_slack_ns,0.007401
+grenadier_two_stage,hold_slack_ns,0.008506
 grenadier_two_stage,max_delays_ns,1.68889
 grenadier_two_stage,period_ns,0.88889
-grenadier_two_stage,power_mw,142.632
-grenadier_two_stage,setup_slack_ns,0
-grenadier_two_stage,synth_cells,14554
-grenadier_two_stage,timed_endpoints,12030
-grenadier_two_stage,wire_length_um,107411
+grenadier_two_stage,power_mw,142.597
+grenadier_two_stage,setup_slack_ns,0.004561
+grenadier_two_stage,synth_cells,14627
+grenadier_two_stage,timed_endpoints,12078
+grenadier_two_stage,wire_length_um,108455

@@ -7,29 +7,37 @@ IFFT, and a unit that squares, scales and subtracts the estimate from the replay
 on a 16-bit AXI4-Stream port, and the configuration sits behind AXI4-Lite. The block is built in ASAP7 at a 1.125 GHz
 core clock, from hand-written Verilog through OpenROAD-flow-scripts synthesis and our own Tcl stages.
 
-![Routed top level, release run r18: replay SRAMs at the west, the stage block in the middle, M8 and M9 supply straps over the die](runs/figures/grenadier_routed.png)
+![Routed top level, run r34: replay SRAMs at the west, the stage block in the middle, M8 and M9 supply straps over the die](runs/figures/grenadier_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), and the review findings with their
 fixes are in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
 
-**Release 1.1 (commit c4a88ca, run r30) adds the two-stage derivative: all four levels are SIGNOFF PASS under `signoff run --release` on one clean build, with two of the derivative's own figure targets open ([below](#release-11)). Since then (run r32) main's derivative flow re-feeds the top's clock tree from the front gate: the top is SIGNOFF PASS (30 checks), utilization is met, and core skew and insertion fell from 209.0 / 415.2 ps to 129.0 / 351.0 ps, still over 80 / 350 ps. No release run covers it yet.**
+**Main repairs three faults of the top level's RTL and carries new layouts of both tops, run r34
+([runs/r34_rtl_repairs_layouts.rst](runs/r34_rtl_repairs_layouts.rst)).** TVALID now falls at the first core edge of a
+core reset, a read of a counter whose AR handshake meets the last handshake of a clear of it returns the count
+before the clear, and a block whose markers are aligned at the pins is taken after a strobe pause on one lane. The
+stage block does not change. This machine started with an empty `build/`, so r34 rebuilt all four levels from
+synthesis and signed off each one on the repaired RTL:
 
-**Status of release 1.0: both levels are signed off (SIGNOFF PASS) and meet the release bars (`signoff run --release`: SIGNOFF PASS), on one clean build of commit 75e83d3.** Release run r18 ran `make signoff` once from a fresh clone with an empty
-`build/` (linked under `/var/cache`), on 8 threads. It rebuilt both levels from RTL to GDS, signed off each level,
-ran the scan shift simulation, the four-state reset check, the six figure scripts and `make handoff`, and every
-step passed. `signoff run --release` then ran at each level on that build.
+| Level | Sign-off, run r34 |
+|---|---|
+| `grenadier_stage` | SIGNOFF PASS, 29 checks; every recorded figure as in release runs r18 and r30 |
+| `grenadier` | SIGNOFF PASS, 30 checks, with `--record`, which wrote the top's row of `runs/signoff.csv` |
+| `grenadier_stage_square` | SIGNOFF PASS, 28 checks; every recorded figure as in r30 |
+| `grenadier_two_stage` | SIGNOFF PASS, 31 checks; record written by r34 and matched 23 of 23 by a second run |
 
-- `grenadier_stage`: SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, goals.
-  `--release`: SIGNOFF PASS, both planted faults caught.
-- `grenadier`: SIGNOFF PASS, 31 checks passed, the record of `runs/signoff.csv` among them; not applicable: frozen,
-  antenna, rebuilt. `--release`: SIGNOFF PASS, all 8 planted faults caught.
-- `signoff/pending` was empty at that release. Its rows now are the two-stage derivative's open figure target (core skew and insertion) and
-  the coverage of sign-off's DRC draws, a `tool:` row (see below), none of them a miss of release 1.0's checks.
-- The hand-off views of `build/handoff/` come from that run's `make handoff`, and `scripts/liberty_check` passed on
-  them.
+The scan shift simulation, the four-state reset check and the figure scripts ran on both tops. Not run on r34's
+layouts: `signoff run --release`, the hand-off views with `scripts/liberty_check`, `scripts/full_drc`, and one clean
+`make signoff` (r34 went step by step through the make targets). `signoff/pending` lists what is open: the
+derivative's core insertion (350.7 ps against 350 ps) and its strobe insertion over the whole strobe trees (315 to
+333 ps against 150 ps), and the coverage of sign-off's DRC draws (a `tool:` row).
 
-Things to know about these results:
+**Releases.** Release 1.0 (commit 75e83d3, run r18) and release 1.1 (commit c4a88ca, run r30, which adds the
+two-stage derivative) are described below as they were signed off, on the RTL before r34's repairs. Both passed
+`signoff run --release` at every level on one clean build.
+
+Things to know about release 1.0's results, which run r34's rebuild of its top repeats in kind (figures below):
 
 - Figures at the stage's register files and the top's replay SRAMs rest on abstract views with typical-only timing
   and the power that the specification assigns, so they are estimates there. Sign-off says so in its notes.
@@ -48,7 +56,9 @@ Things to know about these results:
   +6.7 ps in func at the top and +6.4 ps in the stage block. The constraints' 8 ps of hold uncertainty is already counted in them.
 - At the top, sign-off's setup slack is 0 in every mode and corner because the scan lockup latches borrow. On the
   paths without borrowing the worst is +17.6 ps at SS in func, from `scan_in[7]` into a status counter's scan input.
-- RTL freeze: the RTL of commit 14b1228 (`rtl/` has not changed since) is frozen. The outline at freeze is in
+- RTL freeze: the RTL was frozen at commit 14b1228. Run r34 changed the top's units after it for three faults seen
+  at the ports, each with a bench case that fails before the change, and laid both tops out again from synthesis,
+  since no database of the earlier layouts was left on this machine for an ECO. The outline at freeze is in
   [runs/](runs/README.rst).
 
 ## Targets and results
@@ -84,6 +94,35 @@ Every figure comes from release run r18 on commit 75e83d3. Slack is from `signof
 | Hand-off Liberty against flat timing | 1 ps or 2% | passes: worst +0.89 ps on a 431.2 ps arc (stream output at SS) | `scripts/liberty_check` in `make handoff` |
 | Scan shift through both final netlists | | passes: 16 chains a level, the longest 431 (stage) and 557 (top) | `tests/scan/run.sh` in `make signoff` |
 | Four-state reset check | | passes: 13 control outputs known within 615 core cycles of reset | `tests/xcheck/run.sh` in `make signoff` |
+
+### Main's top after the RTL repairs (run r34)
+
+Run r34 laid out release 1.0's top again on the repaired RTL, from synthesis, on the stage block as it was (the
+stage's sign-off and recorded figures are unchanged). Slack is from `signoff run`, the rest from the project's
+scripts on sign-off's netlists and parasitics.
+
+| Target | Limit | Measured (run r34) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with `--record` (which wrote the row of `runs/signoff.csv`) | top sign-off |
+| Throughput / latency | 256 cycles per block / 1,300 cycles | 256 / 621 | bench `workload`, top sign-off |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (two survivors and one in control logic, listed in `tb/README.rst`) | top sign-off |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | top sign-off |
+| Die area and aspect | at most 21,060 um², 1.95 to 2.05 | 21,053 um², 1.98; top cells 1,686.4 um² | top sign-off |
+| Setup, func and shift, SS TT FF | 0 ps | met (0 where the scan lockup latches borrow) | top sign-off |
+| Hold, func / shift | 0 ps | +19.4 (SS), +15.3 (TT), +5.4 ps (FF) / +19.4, +12.6, +1.4 ps (FF, from `m_axis_tready`) | top sign-off |
+| Static drop per rail | 1.5% | 1.14% | top sign-off |
+| Power on the workload, both levels | | 79.5 mW (estimate at the SRAMs and register files) | top sign-off |
+| Clock slew at TT | 60 ps | 56.0 ps | top sign-off |
+| Core skew / insertion over both levels | 80 ps / 350 ps | 73.6 ps (SS), 54.6 ps (FF) / 331.3 ps at SS | `scripts/clock_skew` |
+| Strobe insertion over the whole trees / spread at the capture flops | 150 ps / 25 ps | at most 105.4 ps / 4.9, 17.4 and 7.0 ps per lane at SS | `scripts/strobe_spread` |
+| SLVT share of cells | 25% | 0.43% (263 of 61,591) | `scripts/slvt_share` |
+| Utilization of the top's core, all levels | 54% at the floorplan | 55.88% after routing | `scripts/utilization` |
+| Idle standard-cell power | 15% of full load | not measured on r34's layout | `scripts/idle_ratio` |
+| Flat timing across both levels, SS and FF | 0 ps | not measured on r34's layout | `scripts/flat_timing` |
+| Scan shift / four-state reset check | | pass: 16 chains a level, the longest 431 (stage) and 558 (top) / 13 control outputs known within 615 core cycles | `tests/scan/run.sh`, `tests/xcheck/run.sh` |
+
+The hold margin in shift at FF (+1.4 ps, from `m_axis_tready` into a status flag) is thinner than release 1.0's
++5.0 ps.
 
 ## Release 1.0
 
@@ -147,71 +186,59 @@ a 2:1 die, ten macros in all. Its levels are `grenadier_two_stage` (the top, `si
 `flow/stage_square/` and `flow/two_stage/`; [doc/plan.rst](doc/plan.rst) describes its arrangement, clock trunk,
 grid, port registers and latency.
 
-![Routed two-stage top, run r26: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
+![Routed two-stage top, run r34: replay SRAMs at the west, stage 1 and stage 2 side by side, the output unit at the east](runs/figures/grenadier_two_stage_routed.png)
 
-**Status:** both levels are SIGNOFF PASS. In release run r30 (release 1.1): `grenadier_stage_square` (28 checks)
-and `grenadier_two_stage` (31 checks). On main's flow, run r32 rebuilt the top from the tree step on r30's placement,
-with the region trunks described in [doc/plan.rst](doc/plan.rst). Its first `signoff run` passed every check except
-`record`, whose figures had moved (smaller cell area and wire length). A second run with `--record`, which wrote
-this layout's row to `runs/signoff.csv`, gave SIGNOFF PASS with 30 checks. Flat timing over the top and both stage copies is met. The
-derivative's own figures miss one target: core skew and insertion over all levels (finding D1), at 129.0 ps and
-351.0 ps at SS, after four arrangements. It is a row of `signoff/pending`. Utilization after routing is now met
-(55.92%).
+**Status:** both levels are SIGNOFF PASS on main's layouts of run r34 (`grenadier_stage_square` 28 checks,
+`grenadier_two_stage` 31 checks, its record written to `runs/signoff.csv` by r34's first sign-off run and matched,
+23 of 23, by the second). Flat timing over the top and both stage copies is met. Two of the derivative's own figures
+miss and stand in `signoff/pending`: core insertion over all levels, 350.7 ps at SS against 350 ps (core skew,
+74.9 ps, is now met), and strobe insertion over the whole strobe trees, 315 to 333 ps at SS against 150 ps, which
+the padded lane write sides give by design (below). Release 1.1 (commit c4a88ca, run r30) holds the derivative on
+the RTL before r34's repairs.
 
 ### Targets and results of the derivative
 
-The figures come from run r32 ([runs/r32_two_stage_region_trunks.rst](runs/r32_two_stage_region_trunks.rst)),
-main's flow, on r30's placement of commit 4337113 and r30's square stage (whose flow has not changed since 3798038).
-Three rows give r30 (release 1.1) or r31 instead, as marked: the full-die DRC, the hand-off views and the idle
-ratio, which were not run again on r32's layout. Release 1.1's own figures are in
-[runs/r30_release_1_1.rst](runs/r30_release_1_1.rst). Slack is from `signoff run`. Skew, insertion and flat timing
-come from the project's scripts, on sign-off's netlists and parasitics of both levels.
+The figures come from run r34 ([runs/r34_rtl_repairs_layouts.rst](runs/r34_rtl_repairs_layouts.rst)), which built
+both levels from synthesis on this commit's flow. Slack is from `signoff run`. Skew, insertion and flat timing come
+from the project's scripts, on sign-off's netlists and parasitics of both levels. The hand-off views, `liberty_check`
+and the full-die DRC were not run on r34's layout; release 1.1's are in
+[runs/r30_release_1_1.rst](runs/r30_release_1_1.rst) and [runs/r31_full_die_drc.rst](runs/r31_full_die_drc.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput / latency | 256 cycles per block / 1,300 cycles | 256 / 1,180 | bench `workload` with `tests/cases/two_stage`, top sign-off |
-| Coverage, lines / branches | 90% / 90% | top 100% / 100%, square stage 100% / 100% | sign-off of each level |
-| Mutants caught, all / control | 85% / 70% | top 100% / 95% (one control survivor), square stage 96.7% / 100% (one survivor); listed in `tb/README.rst` | sign-off of each level |
+| Coverage, lines / branches | 90% / 90% | top and square stage 100% / 100% | sign-off of each level |
+| Mutants caught, all / control | 85% / 70% | both levels pass sign-off's bars; survivors are listed in `tb/README.rst` | sign-off of each level |
 | D3: one more channel flop on one path into stage 2 | caught | caught by the bench (`tests/faults/channel_flop_one_path.patch`) | sign-off's `faults` at the top |
 | Square stage: setup / hold / drop | 0 ps / 0 ps / 0.5% | +14.2 ps (SS) / +0.7 ps (FF) / 0.33%; 61.6 mW on the workload (estimate at the register files) | square stage sign-off: SIGNOFF PASS, 28 checks |
-| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, in the run that wrote `runs/signoff.csv` (`--record`, r32); the run before it failed only `record`, on the moved cell area and wire length | top sign-off |
-| Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 114,330 cells over all levels; top cells 2,287.2 um² | top sign-off, `size` and `goals` |
-| Top: setup, func and shift, SS TT FF | 0 ps | met: 0 at SS (the scan lockup latches borrow), +52.7 ps at TT, +33.5 ps at FF | top sign-off |
-| Top: hold, func and shift | 0 ps | +7.4 ps (shift, FF); +8.2 ps in func at FF | top sign-off |
-| Top: clock-port registers | within 44.4 ps (core) and 88.9 ps (strobes) of the mean | met at SS, TT and FF; the lanes' capture flops are listed as clocked apart for pin timing | top sign-off |
-| Top: static drop per rail | 1.5% | 0.93% | top sign-off |
+| Top: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | top sign-off |
+| Top: die and aspect | 2:1 at 54% | 271.62 x 136.89 um (37,182 um²), 1.98; 115,931 cells over all levels; top cells 2,313.8 um² | top sign-off, `size` and `goals` |
+| Top: setup and hold, func and shift, SS TT FF | 0 ps | setup +4.6 ps, hold +8.5 ps (worst of all modes and corners) | top sign-off |
 | Top: power on the workload, both blocks | | 142.6 mW (estimate: SRAM and register-file power from Liberty and the specification) | top sign-off |
-| Router violations, DRC, LVS | clean | 0, clean on sign-off's 79 of 392 windows, clean (traced to cell pins) | top sign-off |
-| DRC on every window of the die | no rule beyond those that stock blocks break | r30's layout: passed, all 392 windows, 411,886 markers, all in the 21 rules that sign-off's draws list as stock (run r31); not run on r32's | `scripts/full_drc` (stands in for the draw; row `drc_coverage`) |
-| Core skew over all levels | 80 ps | **129.0 ps (SS)**, 84.4 ps (FF); 71.6 ps at SS without one always-on register at 222.0 ps (r30: 209.0 ps) | `scripts/clock_skew`, open |
-| Core insertion | 350 ps | **351.0 ps at SS** (r30: 415.2 ps) | `scripts/clock_skew`, open |
-| Strobe insertion / spread per lane | 150 ps / 25 ps | at most 39.8 ps / 3.5 to 4.2 ps at SS | `scripts/strobe_spread` |
-| SLVT share of cells | 25% | 0.26% (298 of 115,830) | `scripts/slvt_share` |
-| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 53.9% at the floorplan, 55.92% after routing (r30: 56.2%) | `scripts/utilization` |
-| Idle standard-cell power | 15% | r30: 1.46% (1.046 mW parked after traffic over 71.9 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
-| Flat timing over the top and both stage copies | 0 ps | setup met; hold +17.9 ps (func, SS), +0.7 ps (func, FF, inside stage 1, the square stage's own path), +35.4 ps (shift, SS), +12.0 ps (shift, FF) | `scripts/flat_timing` |
-| Scan inputs reach SI inputs alone (basis of their case analysis in func) | | passes: 16 of 16 | `make two-stage-scan-in-cone` |
-| Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, 1,036 to 1,037 flops at the top, 431 in the stage | `make two-stage-scan-shift` |
-| Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `make two-stage-xcheck` |
-| Hand-off views | | r30's layout: written; `scripts/liberty_check` passed (worst +1.01 ps on an arc of 478.4 ps at SS; output hold stated, not compared); not run on r32's | `make handoff-two-stage` |
+| Router violations, DRC, LVS | clean | 0, clean on sign-off's sampled windows, clean (traced to cell pins) | top sign-off |
+| Core skew over all levels | 80 ps | 74.9 ps (SS), 46.0 ps (FF) | `scripts/clock_skew` |
+| Core insertion | 350 ps | **350.7 ps at SS**, at the latest of the top's own registers (the blocks' latest: 342.2 and 344.0 ps) | `scripts/clock_skew`, open |
+| Strobe insertion, whole trees / spread at the capture flops | 150 ps / 25 ps | **315.2 to 333.4 ps** / 3.3 to 4.2 ps at SS | `scripts/strobe_spread`, open |
+| SLVT share of cells | 25% | 0.28% (320 of 115,931) | `scripts/slvt_share` |
+| Utilization of the top's core, all levels | 54% at the floorplan (52 to 56% after routing) | 55.99% after routing | `scripts/utilization` |
+| Idle standard-cell power | 15% | 1.50% (1.074 mW parked after traffic over 71.6 mW of standard cells at full load, TT) | `scripts/idle_ratio` |
+| Flat timing over the top and both stage copies | 0 ps | met: setup +4.6 ps (func, SS); hold +23.1 ps (func, SS), +0.7 ps (func, FF; the square stage's own hold at FF is +0.7 ps), +35.4 ps (shift, SS), +12.0 ps (shift, FF) | `scripts/flat_timing` |
+| Scan inputs reach SI inputs alone (basis of their case analysis in func) | | passes: 16 of 16 | `scripts/scan_in_cone` |
+| Scan shift through the final netlists | 16 chains within 5% | passes: 16 chains, the longest 1,038 flops at the top | `tests/scan/run.sh` |
+| Four-state reset check | | passes: 15 control outputs known within 615 core cycles | `tests/xcheck/run.sh` |
 
-The top's clock is where the derivative's figures stand. In r30 the front branch's registers in the west strip were
-reached across the first block and arrived at up to 415 ps at SS on routed wires, while the blocks' registers
-arrived at 294 to 344 ps. Regional taps with repeater chains (run r22) came out later still. Run r32 re-feeds the
-builder's leaves around the first block from the front gate, and reads the padding target after unloading the
-trunk. The top's registers now arrive at 279 to 351 ps, except `u_chain_control.stage2_enable` at 222 ps, which
-hangs on an inner net of the always-on tree. Run r33 ([runs/r33_two_stage_clock_window.rst](runs/r33_two_stage_clock_window.rst))
-added a clock window to the last hold round: pads on early registers' clock pins and larger pads above late ones.
-That met skew and insertion (57.3 ps and 343.9 ps at SS) with flat timing met, but sign-off then failed the clock
-slew on one west-strip leaf, 60.49 ps at TT against 60, so the window is left off in main's settings. Sign-off's own checks pass on this tree:
-they hold the registers on port paths near the mean, which the routed ECO arranges, not the whole tree. Flat
-timing counts the port budgets from the mean arrival over both levels, about 39 ps earlier at FF than over the top's
-own registers, which sign-off uses; run r26 missed hold there by 23.6 ps from `m_axis_tready`. Since run r29 the
-last hold round gives each register D input that a data input port reaches 50 ps of hold at the top, with one delay
-cell at a time where setup keeps 150 ps (six cells), which meets both counts.
+The strobe trees are long by design. In shift every clock pin carries the scan clock, so the lane registers launch
+into core registers whose tree ends about 300 ps later. With one stage the flow gives those core inputs delay
+cells. With the derivative's later core tree the cells needed came to about 180 ps an input and broke the same
+paths in func (run r21), so the tree step pads every lane register but the ten capture flops to the core target less
+30 ps (`strobe_lag`). The capture flops keep their one buffer from the strobe pin and meet the spread. Meeting
+150 ps over the whole tree needs another answer to that shift-mode hold, which is open.
 
-Release 1.0 still builds and signs off from the same checkout: run r27 rebuilt it from a clean clone of e1f14b0,
-and release runs r28 and r30 from clean clones, each with every figure as in r18.
+The core clock is where the derivative's other figure stands. The top's registers arrive at 275.8 to 350.7 ps at
+SS and the blocks' at 295.3 to 344.0 ps. On r34's placement one repeater of the builder's wire repair had stayed at
+the south edge feeding always-on leaves on the north edge, which the tree step now re-makes after the leaves move.
+Sign-off's own checks pass on this tree: they hold the registers on port paths near the mean, which the routed ECO
+arranges, not the whole tree.
 
 ## Layout of the repository
 
@@ -239,7 +266,7 @@ what a package manager can bring.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off gates for the RTL and bench with coverage and mutants, the vector check, the self-test of `scripts/full_drc`, the stage through placement and scan stitching, the early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off gates for the RTL and bench of both tops (with coverage and mutants for release 1.0), the vector check, the self-test of `scripts/full_drc`, both stage blocks (release 1.0's and the square one) through placement and scan stitching and both tops through synthesis, two at a time (`CI_JOBS`), the early sign-off of all four levels on those databases and netlists, and the floorplan and scan check of each placed stage block and of each top's settings, the two-stage top floorplanned on the square stage's placed abstract |
 | `make signoff` | release 1.0 and the two-stage derivative side by side, every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation and the four-state check on the final netlists, the project's figures and the hand-off views; `make signoff-one-stage` runs release 1.0's half alone |
 | `make handoff` | the hand-off views in `build/handoff/grenadier/` and `build/handoff/grenadier_stage/`: for the top its GDS with the stage merged, abstract LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, and the stage block's own views; then `scripts/liberty_check` compares the top's Liberty with flat timing of the routed netlists |
 | `make stage-place`, `make top-place` | synthesis and placement of one level |
@@ -253,4 +280,7 @@ what a package manager can bring.
 | `python3 model/make_vectors.py` | writes the bench vectors |
 | `tests/unit/run_*.sh`, `tests/scan/run.sh`, `tests/xcheck/run.sh` | unit benches and the project's own checks |
 
-Build outputs go to `build/`, which is not part of the repository.
+Build outputs go to `build/`, which is not part of the repository. Targets that end at release 1.0's routed top
+(`scan-shift`, `xcheck`, `handoff`, `layout-pictures`) read the stage through `TOP_STAGE_LEF` and
+`TOP_STAGE_LIB` as `make signoff` passes them; run alone without them, make places the top again on the stage's
+placed abstract, a layout that sign-off's `macros` check rejects.
