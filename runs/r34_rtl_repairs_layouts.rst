@@ -7,7 +7,9 @@ as misaligned. These units sit in the top of release 1.0 (``grenadier``) and of 
 (``grenadier_two_stage``), so both tops were laid out again from synthesis. The stage block does not change. This
 machine started with an empty ``build/``, so both stage levels were rebuilt too, from the same inputs as release run
 r30. Every step ran on 8 threads a level, two levels side by side, except the square stage's back end (7 threads).
-The runs went step by step through the make targets, not as one ``make signoff``.
+The runs went step by step through the make targets, not as one ``make signoff``. The verdict lines of both tops'
+last sign-off runs are in ``runs/excerpts/r34_grenadier_signoff.txt`` and
+``runs/excerpts/r34_grenadier_two_stage_signoff.txt``.
 
 RTL repairs
 -----------
@@ -65,7 +67,7 @@ The rebuilt top reached +8.0 ps after global route and repair, and went to GDS w
      - r34
    * - sign-off
      - SIGNOFF PASS, 30 checks
-     - see below
+     - SIGNOFF PASS, 31 checks
    * - setup / hold (sign-off)
      - 0 / +7.4 ps
      - +4.6 / +8.5 ps
@@ -134,7 +136,7 @@ route cleared them. The log did not name the pin when the retry read it, so the 
      - r34
    * - sign-off
      - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS (see the README)
+     - SIGNOFF PASS, 31 checks (``record`` 23 of 23 on a second run)
    * - hold, func FF / shift FF
      - +6.7 / +5.0 ps
      - +5.4 / +1.4 ps

@@ -23,7 +23,7 @@ synthesis and signed off each one on the repaired RTL:
 | Level | Sign-off, run r34 |
 |---|---|
 | `grenadier_stage` | SIGNOFF PASS, 29 checks; every recorded figure as in release runs r18 and r30 |
-| `grenadier` | SIGNOFF PASS, 30 checks, with `--record`, which wrote the top's row of `runs/signoff.csv` |
+| `grenadier` | SIGNOFF PASS, 31 checks; record written by r34 and matched 23 of 23 by a second run |
 | `grenadier_stage_square` | SIGNOFF PASS, 28 checks; every recorded figure as in r30 |
 | `grenadier_two_stage` | SIGNOFF PASS, 31 checks; record written by r34 and matched 23 of 23 by a second run |
 
@@ -103,7 +103,7 @@ scripts on sign-off's netlists and parasitics.
 
 | Target | Limit | Measured (run r34) | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with `--record` (which wrote the row of `runs/signoff.csv`) | top sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, `record` 23 of 23 against the row that r34's first run wrote with `--record` | top sign-off |
 | Throughput / latency | 256 cycles per block / 1,300 cycles | 256 / 621 | bench `workload`, top sign-off |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 95% (two survivors and one in control logic, listed in `tb/README.rst`) | top sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | top sign-off |
