@@ -86,6 +86,9 @@ The rebuilt top reached +8.0 ps after global route and repair, and went to GDS w
    * - utilization, all levels
      - 55.92%
      - 55.99%
+   * - idle standard-cell power / flat timing
+     - r30: 1.46% / met
+     - 1.50% / met (hold +0.7 ps at FF in func)
    * - SLVT share
      - 298 of 115,830
      - 320 of 115,931 (0.28%)
@@ -164,6 +167,12 @@ route cleared them. The log did not name the pin when the retry read it, so the 
    * - utilization, all levels
      - 55.7%
      - 55.88%
+   * - idle standard-cell power
+     - 2.92%
+     - 3.02%
+   * - flat hold, func SS / FF, shift SS / FF
+     - +28.1 / +6.7 / +33.1 / +8.6 ps
+     - +19.4 / +5.4 / +28.3 / +8.3 ps
 
 What was not run
 ----------------

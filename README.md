@@ -117,8 +117,8 @@ scripts on sign-off's netlists and parasitics.
 | Strobe insertion over the whole trees / spread at the capture flops | 150 ps / 25 ps | at most 105.4 ps / 4.9, 17.4 and 7.0 ps per lane at SS | `scripts/strobe_spread` |
 | SLVT share of cells | 25% | 0.43% (263 of 61,591) | `scripts/slvt_share` |
 | Utilization of the top's core, all levels | 54% at the floorplan | 55.88% after routing | `scripts/utilization` |
-| Idle standard-cell power | 15% of full load | not measured on r34's layout | `scripts/idle_ratio` |
-| Flat timing across both levels, SS and FF | 0 ps | not measured on r34's layout | `scripts/flat_timing` |
+| Idle standard-cell power | 15% of full load | 3.02% (1.156 over 38.3 mW at TT, sign-off's window and SPEF) | `scripts/idle_ratio` |
+| Flat timing across both levels, SS and FF | 0 ps | setup met; hold +19.4 ps (func, SS), +5.4 ps (func, FF), +28.3 ps (shift, SS), +8.3 ps (shift, FF) | `scripts/flat_timing` |
 | Scan shift / four-state reset check | | pass: 16 chains a level, the longest 431 (stage) and 558 (top) / 13 control outputs known within 615 core cycles | `tests/scan/run.sh`, `tests/xcheck/run.sh` |
 
 The hold margin in shift at FF (+1.4 ps, from `m_axis_tready` into a status flag) is thinner than release 1.0's
