@@ -37,7 +37,8 @@ derivative's core insertion (350.7 ps against 350 ps) and its strobe insertion o
 two-stage derivative) are described below as they were signed off, on the RTL before r34's repairs. Both passed
 `signoff run --release` at every level on one clean build.
 
-Things to know about release 1.0's results, which run r34's rebuild of its top repeats in kind (figures below):
+Things to know about release 1.0's results (run r18). They hold in kind for run r34's rebuild of its top, whose figures
+follow the release's table below:
 
 - Figures at the stage's register files and the top's replay SRAMs rest on abstract views with typical-only timing
   and the power that the specification assigns, so they are estimates there. Sign-off says so in its notes.
