@@ -179,8 +179,9 @@ What was not run
 
 - ``signoff run --release`` at any level, and one clean ``make signoff``: r34 went through the make targets step by
   step, with restarts named above. The stage levels' back ends ran on 8 and 7 threads.
-- The hand-off views and ``scripts/liberty_check``, and ``scripts/full_drc``, on either top. Sign-off's own ``drc``
-  ran its sampled windows and passed at every level.
+- The derivative's hand-off views, and ``scripts/full_drc`` on either top. Sign-off's own ``drc`` ran its sampled
+  windows and passed at every level. Release 1.0's ``make handoff`` ran, and ``scripts/liberty_check`` passed on its
+  views (worst +1.11 ps on a 439.0 ps stream arc).
 - The ECO's retry that clears only the named net.
 - The FIFO capacity: with a pause of 12 bit times the other lanes' FIFOs overrun. The interface states the limit;
   the bench's 12-bit cases pass, but a later block with a pause of its own was seen to leave with wrong samples in a

@@ -27,9 +27,11 @@ synthesis and signed off each one on the repaired RTL:
 | `grenadier_stage_square` | SIGNOFF PASS, 28 checks; every recorded figure as in r30 |
 | `grenadier_two_stage` | SIGNOFF PASS, 31 checks; record written by r34 and matched 23 of 23 by a second run |
 
-The scan shift simulation, the four-state reset check and the figure scripts ran on both tops. Not run on r34's
-layouts: `signoff run --release`, the hand-off views with `scripts/liberty_check`, `scripts/full_drc`, and one clean
-`make signoff` (r34 went step by step through the make targets). `signoff/pending` lists what is open: the
+The scan shift simulation, the four-state reset check and the figure scripts ran on both tops, and `make handoff`
+wrote release 1.0's top's views, on which `scripts/liberty_check` passed (worst +1.11 ps on a 439.0 ps stream arc).
+Not run on r34's layouts: `signoff run --release`, the derivative's hand-off views, `scripts/full_drc`, and one
+clean `make signoff` (r34 went step by step through the make targets). A clean clone of this flow passed `.ci/run`
+in 15 minutes. `signoff/pending` lists what is open: the
 derivative's core insertion (350.7 ps against 350 ps) and its strobe insertion over the whole strobe trees (315 to
 333 ps against 150 ps), and the coverage of sign-off's DRC draws (a `tool:` row).
 
@@ -121,6 +123,7 @@ scripts on sign-off's netlists and parasitics.
 | Idle standard-cell power | 15% of full load | 3.02% (1.156 over 38.3 mW at TT, sign-off's window and SPEF) | `scripts/idle_ratio` |
 | Flat timing across both levels, SS and FF | 0 ps | setup met; hold +19.4 ps (func, SS), +5.4 ps (func, FF), +28.3 ps (shift, SS), +8.3 ps (shift, FF) | `scripts/flat_timing` |
 | Scan shift / four-state reset check | | pass: 16 chains a level, the longest 431 (stage) and 558 (top) / 13 control outputs known within 615 core cycles | `tests/scan/run.sh`, `tests/xcheck/run.sh` |
+| Hand-off Liberty against flat timing | 1 ps or 2% | passes: worst +1.11 ps on a 439.0 ps arc (stream output) | `scripts/liberty_check` in `make handoff` |
 
 The hold margin in shift at FF (+1.4 ps, from `m_axis_tready` into a status flag) is thinner than release 1.0's
 +5.0 ps.
