@@ -183,6 +183,9 @@ What was not run
   windows and passed at every level. Release 1.0's ``make handoff`` ran, and ``scripts/liberty_check`` passed on its
   views (worst +1.11 ps on a 439.0 ps stream arc).
 - The ECO's retry that clears only the named net.
+- Sign-off's ``faults`` check of the new release fault ``strobe_register_late`` (it runs under ``--release`` only).
+  By hand on a copy of r34's final top, ``scripts/strobe_spread --top`` then reported ``lane 1 insertion 224 ps at
+  SS`` and exited 1 (the clean database: at most 105.4 ps on sign-off's parasitics).
 - The FIFO capacity: with a pause of 12 bit times the other lanes' FIFOs overrun. The interface states the limit;
   the bench's 12-bit cases pass, but a later block with a pause of its own was seen to leave with wrong samples in a
   sweep outside the bench, on the old RTL and the new.
