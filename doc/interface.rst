@@ -156,11 +156,12 @@ Block acceptance and errors
 
 Between blocks the aligner discards every sample. When all three lanes show their marker it starts a block. The
 outcomes below and the configuration rules count from the cycle of acceptance. A block is accepted 4 to 7 core cycles
-after its latest lane's marker reaches the pins, or up to 5 cycles later after a block in which one lane paused,
-while the nibbles that the other lanes sent during the pause are drained. A register write acts one ``ctrl_clk``
-cycle after its last handshake (a counter clear one control cycle later, see Where requests meet). A block whose
-sample 255 reaches the pins no more than 8 core cycles after the time due (255 cycles after that marker) is good, and
-one 10 or more cycles late is bad. The outcomes are:
+after its latest lane's marker reaches the pins, or up to 5 cycles later after a block in which one lane paused, and
+so is every block sent after it until the lanes have sent 12 idle samples. The limits below count from acceptance and
+move with it. A register write acts one ``ctrl_clk`` cycle after its last handshake (a counter clear one control
+cycle later, see Where requests meet). A block whose sample 255 reaches the pins no more than 8 core cycles after the
+time due (255 cycles after that marker while acceptance is not late) is good, and one 10 or more cycles late is bad.
+The outcomes are:
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +199,10 @@ dropped or discarded block still occupies the aligner for its 256 samples, and a
 the capture flops until the strobe runs again, and where the other markers wait more than 4 cycles for it the block is
 lost as misaligned.
 
-Each lane FIFO holds 16 nibbles. A strobe that pauses for 12 or more bit times inside a block while the other lanes
-run on overfills their FIFOs. That block is bad in any case, but a false ``FRAMING_ERRORS`` count can follow, and a
-next block in which a lane pauses again can leave with wrong samples. Pauses of up to 11 bit times are safe.
+Each lane FIFO holds 16 nibbles, and up to two of them hold the lane skew. A strobe may pause inside a block for at
+most 9 bit times while the other lanes run on. A longer pause can overfill the other lanes' FIFOs. That block, and
+every block sent after it before the lanes have sent 8 idle samples, can then be lost or leave with wrong samples, and
+``FRAMING_ERRORS`` and ``MISALIGN_ERRORS`` can count falsely.
 
 Output stream
 -------------
@@ -217,7 +219,8 @@ wait in the ring, and once ten are held further blocks are dropped whole and cou
    * - Figure
      - Value
    * - latest lane's marker at the pins to the first transfer
-     - 620 to 622 core cycles with the strobe phase (1,179 to 1,181 with two stages), bound 1,300
+     - 620 to 622 core cycles with the strobe phase, up to 5 more while acceptance is late after a pause (1,179 to
+       1,181 with two stages), bound 1,300
    * - spacing between blocks at full rate
      - 256 core cycles
    * - transfers of a block

@@ -219,7 +219,7 @@ Data flow
      - top
      - DDR capture on the strobe, 8-entry FIFO into the core clock
      - flops
-     - 8
+     - 7
    * - aligner
      - top
      - starts a block when all three lanes show the marker, checks framing
@@ -259,7 +259,7 @@ Data flow
      - top
      - drop, skid FIFO, AXI4-Stream
      - flops
-     - 2
+     - 3
 
 SDF butterflies and their memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,22 +325,23 @@ Latency
 
    * - Part
      - Cycles
-   * - lane capture, FIFO and synchronizers
-     - 8
+   * - lane capture, FIFO, synchronizers and aligner (latest lane's marker to acceptance)
+     - 7
    * - replay (acceptance to stage 1)
      - 22
    * - stage 1
      - 557
    * - dropped samples 0 to 31
      - 32
-   * - output unit
-     - 2
+   * - output unit (stage 1's sample 32 to TVALID)
+     - 3
    * - total
      - 621
 
-The bench's workload run measures the same 621 cycles, and with the strobe phase the figure runs from 620 to 622
-(the interface gives it from the latest lane's marker). The specification's bound is 1,300 cycles. A second stage
-would add 557 cycles and two channel flops, 1,179 to 1,181 in all, which still fits.
+The rows are the cycles between those events in the bench's workload run on the RTL, 621 in all. With the strobe
+phase and lane skew the first row and the total move (the interface gives the total from the latest lane's marker,
+620 to 622). The specification's bound is 1,300 cycles. A second stage would add 557 cycles and two channel flops,
+1,179 to 1,181 in all, which still fits.
 
 Reader A starts 22 cycles after acceptance rather than 16. A sample that is 8 cycles late (the due margin) still
 reaches the ring and then reader A's buffer within 12 more cycles: four more samples fill its word, and the word

@@ -89,7 +89,7 @@ Every figure comes from release run r18 on commit 75e83d3. Slack is from `signof
 | Top: clock slew at TT | 60 ps | 54.0 ps | top sign-off |
 | Core skew over both levels | 80 ps | 51.2 ps (SS), 49.3 ps (FF) | `scripts/clock_skew` |
 | Core insertion, root gates included, 5% late derate | 350 ps | 322.9 ps at SS | `scripts/clock_skew` |
-| Strobe insertion / strobe-to-data spread | 150 ps / 25 ps | at most 53.3 ps / 7.8, 6.4, 15.2 ps per lane at SS | `scripts/strobe_spread` |
+| Strobe insertion at the capture flops / strobe-to-data spread there | 150 ps / 25 ps | at most 53.3 ps / 7.8, 6.4, 15.2 ps per lane at SS; the whole strobe trees reach 108.1 ps at SS in the tree step's report, before routing (not measured on the routed layout) | `scripts/strobe_spread`; [runs/excerpts/grenadier_cts.txt](runs/excerpts/grenadier_cts.txt) |
 | Idle standard-cell power | 15% of full load | 2.92% (1.11 over 38.1 mW at TT, sign-off's window and SPEF); 1.41% of the 79.1 mW full load | `scripts/idle_ratio` |
 | SLVT share of cells | 25% | 0.37% (229 of 61,321) | `scripts/slvt_share` |
 | Utilization of the top's core, all levels | 54% at the floorplan | 55.7% after routing | `scripts/utilization` |
