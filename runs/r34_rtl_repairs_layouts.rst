@@ -174,18 +174,40 @@ route cleared them. The log did not name the pin when the retry read it, so the 
      - +28.1 / +6.7 / +33.1 / +8.6 ps
      - +19.4 / +5.4 / +28.3 / +8.3 ps
 
+Release run and full-die DRC on these layouts
+---------------------------------------------
+
+Later, on the same databases:
+
+- ``signoff run signoff/grenadier.toml --release -j 4`` first failed one check:
+
+  .. code-block:: text
+
+     FAIL  faults       8 of 9 items passed, 1968 s
+             fail clock_buffer_moved: the command exited with 0 and did not print 'CLOCK SKEW MISSED'
+
+  The fault case moved the buffer ``clkbuf_4_5__f_core_clk_regs`` by 100 um, a name from r18's tree. On r34's tree
+  that buffer clocks 11 registers, and ``scripts/clock_skew`` read 76.9 ps of skew on the faulty copy, under the
+  80 ps limit, so the case no longer planted a fault. ``tests/faults/clock_buffer_moved.tcl`` now takes the core
+  clock leaf buffer that clocks the most registers (``clkbuf_leaf_15_core_clk_front``, 25 registers); moved so, it
+  gives 106.9 ps at SS and 109.1 ps at FF and ``CLOCK SKEW MISSED``. The second ``--release`` run passed, 31 checks,
+  ``faults`` 9 of 9, the new ``strobe_register_late`` among them (``runs/excerpts/r34_grenadier_release.txt``).
+- ``scripts/full_drc`` (after sign-off's drc with seeds 14, 16 and 17 at release 1.0's top and 4 at the two-stage
+  top) passed on all 231 windows of release 1.0's top in 47.5 minutes and all 392 of the two-stage top in
+  72.5 minutes; every marker is in a rule that sign-off's draws of the same layout list among those that stock
+  blocks break (``runs/excerpts/r34_full_drc.txt``).
+
 What was not run
 ----------------
 
-- ``signoff run --release`` at any level, and one clean ``make signoff``: r34 went through the make targets step by
-  step, with restarts named above. The stage levels' back ends ran on 8 and 7 threads.
-- The derivative's hand-off views, and ``scripts/full_drc`` on either top. Sign-off's own ``drc`` ran its sampled
-  windows and passed at every level. Release 1.0's ``make handoff`` ran, and ``scripts/liberty_check`` passed on its
+- ``signoff run --release`` at the stage levels and the two-stage top, and one clean ``make signoff``: r34 went
+  through the make targets step by step, with restarts named above. The stage levels' back ends ran on 8 and 7
+  threads.
+- The derivative's hand-off views. Release 1.0's ``make handoff`` ran, and ``scripts/liberty_check`` passed on its
   views (worst +1.11 ps on a 439.0 ps stream arc).
 - The ECO's retry that clears only the named net.
-- Sign-off's ``faults`` check of the new release fault ``strobe_register_late`` (it runs under ``--release`` only).
-  By hand on a copy of r34's final top, ``scripts/strobe_spread --top`` then reported ``lane 1 insertion 224 ps at
-  SS`` and exited 1 (the clean database: at most 105.4 ps on sign-off's parasitics).
-- The FIFO capacity: with a pause of 12 bit times the other lanes' FIFOs overrun. The interface states the limit;
-  the bench's 12-bit cases pass, but a later block with a pause of its own was seen to leave with wrong samples in a
-  sweep outside the bench, on the old RTL and the new.
+- The FIFO capacity: with a pause of 12 bit times the other lanes' FIFOs overrun, and a later block with a pause of
+  its own was seen to leave with wrong samples in a sweep outside the bench, on the old RTL and the new. The
+  interface now allows a pause of at most 9 bit times, since up to two bit times of lane skew also sit in the FIFOs;
+  the bench's pause cases (5 to 12 bit times, lanes without skew) pass, and no bench case pauses at two bit times
+  of skew.

@@ -29,9 +29,15 @@ synthesis and signed off each one on the repaired RTL:
 
 The scan shift simulation, the four-state reset check and the figure scripts ran on both tops, and `make handoff`
 wrote release 1.0's top's views, on which `scripts/liberty_check` passed (worst +1.11 ps on a 439.0 ps stream arc).
-Not run on r34's layouts: `signoff run --release`, the derivative's hand-off views, `scripts/full_drc`, and one
-clean `make signoff` (r34 went step by step through the make targets). A clean clone of this flow passed `.ci/run`
-in 15 minutes. `signoff/pending` lists what is open: the
+On r34's layouts `scripts/full_drc` passed on every window of both tops (231 and 392), and `signoff run --release`
+passed at release 1.0's top (31 checks, every planted fault caught;
+[runs/excerpts/r34_grenadier_release.txt](runs/excerpts/r34_grenadier_release.txt),
+[runs/excerpts/r34_full_drc.txt](runs/excerpts/r34_full_drc.txt)). Its first `--release` run failed `faults`:
+the fault case that moves a core clock leaf buffer named a buffer of r18's tree that clocks 11 registers on r34's,
+and moved so it left the skew at 76.9 ps. The case now takes the leaf buffer that clocks the most registers. Not run
+on r34's layouts: `signoff run --release` at the other three levels, the derivative's hand-off views, and one clean
+`make signoff` (r34 went step by step through the make targets). A clean clone of this flow passed `.ci/run` in 15
+minutes. `signoff/pending` lists what is open: the
 derivative's core insertion (350.7 ps against 350 ps) and its strobe insertion over the whole strobe trees (315 to
 333 ps against 150 ps), and the coverage of sign-off's DRC draws (a `tool:` row).
 
