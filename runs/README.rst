@@ -418,6 +418,17 @@ stage's placed database, so top-level figures that cross the block are estimates
      - 0, clean
      - 2,314 (top)
      - :doc:`r34_rtl_repairs_layouts`
+   * - r35
+     - two-stage top
+     - three trials from r34's placement with strobe trees under 150 ps (unpadded, padded to 125 ps, shift-hold
+       cells at D): one-period lane paths -58.3 and -76.0 ps, or core setup -63.0 ps at SS; not adopted
+     - -76.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r35_two_stage_strobe_trials`
 
 RTL freeze
 ----------
