@@ -39,7 +39,7 @@ on r34's layouts: `signoff run --release` at the other three levels, the derivat
 `make signoff` (r34 went step by step through the make targets). A clean clone of this flow passed `.ci/run` in 15
 minutes. `signoff/pending` lists what is open: the
 derivative's core insertion (350.7 ps against 350 ps) and its strobe insertion over the whole strobe trees (315 to
-333 ps against 150 ps), and the coverage of sign-off's DRC draws (a `tool:` row).
+333 ps against 150 ps), and the coverage of sign-off's DRC draws (a `tool:` row). Run r35 tried strobe trees under 150 ps on the derivative three ways from r34's placement; each broke either the one-period lane paths or core setup in func, so r34's layout stands ([runs/r35_two_stage_strobe_trials.rst](runs/r35_two_stage_strobe_trials.rst)).
 
 **Releases.** Release 1.0 (commit 75e83d3, run r18) and release 1.1 (commit c4a88ca, run r30, which adds the
 two-stage derivative) are described below as they were signed off, on the RTL before r34's repairs. Both passed
