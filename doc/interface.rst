@@ -157,11 +157,11 @@ Block acceptance and errors
 Between blocks the aligner discards every sample. When all three lanes show their marker it starts a block. The
 outcomes below and the configuration rules count from the cycle of acceptance. A block is accepted 4 to 7 core cycles
 after its latest lane's marker reaches the pins, or up to 5 cycles later after a block in which one lane paused, and
-so is every block sent after it until the lanes have sent 12 idle samples. The limits below count from acceptance and
-move with it. A register write acts one ``ctrl_clk`` cycle after its last handshake (a counter clear one control
-cycle later, see Where requests meet). A block whose sample 255 reaches the pins no more than 8 core cycles after the
-time due (255 cycles after that marker while acceptance is not late) is good, and one 10 or more cycles late is bad.
-The outcomes are:
+so is every block sent after it until the lanes have sent 12 idle samples in one gap. The limits below count from
+acceptance and move with it. A register write acts one ``ctrl_clk`` cycle after its last handshake (a counter clear
+one control cycle later, see Where requests meet). A block whose sample 255 reaches the pins no more than 8 core
+cycles after the time due (255 cycles after that marker while acceptance is not late) is good, and one 10 or more
+cycles late is bad. The outcomes are:
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ lost as misaligned.
 
 Each lane FIFO holds 16 nibbles, and up to two of them hold the lane skew. A strobe may pause inside a block for at
 most 9 bit times while the other lanes run on. A longer pause can overfill the other lanes' FIFOs. That block, and
-every block sent after it before the lanes have sent 8 idle samples, can then be lost or leave with wrong samples, and
-``FRAMING_ERRORS`` and ``MISALIGN_ERRORS`` can count falsely.
+every block sent after it until the lanes have sent 12 idle samples in one gap, can then be accepted late, lost or
+leave with wrong samples, and ``FRAMING_ERRORS`` and ``MISALIGN_ERRORS`` can count falsely.
 
 Output stream
 -------------
